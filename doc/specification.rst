@@ -418,3 +418,55 @@ within 5% of each other.
 
 Memory BIST runs March C- on all 68 macros in parallel from a common address
 counter and data background. It is started and read over AHB.
+
+Because the delay cells vary with the corner, the required 1 ns between
+phase edges holds only at the typical corner. The delay line therefore gets
+a static trim that selects, for each step, the tap nearest 1.0 ns on the die
+under test. The trim is written over AHB before test mode is entered and is
+held in registers outside the scan chains. The phase spacing of all five
+phases, taken modulo 5 ns, is checked at SS and FF with the matching trim.
+
+Floorplan
+---------
+
+The partition's first estimate is 28,000 cells (about 4,000 um2) and 6,400
+um2 of macros at 53% utilization, about 19,600 um2. The outline is about 125
+um wide and 160 um tall, so the long edges carry the links, and it is
+derived again from the synthesized area at 53%. The links use the west and
+east edges on M4 and M6, the services and the clock the middle of the south
+edge, and the north edge has no pins. No link pin lies 125 um or more above
+the south edge, so that the links run straight through every channel below
+the process monitor's keep-out. The 14 register files stand in columns with
+their pin edge (west in R0) facing the lanes, and the two check memories
+sit in the south corners beside the services pins. Macros keep R0 or MY.
+Over the macros only M5 and M6 are free for routing.
+
+The engine is about 640 x 205 um: a 45 um west column (``llr_ingress`` with
+its two 64x256 macros, ``ahb_regs`` under the north pins), ``u_part0`` to
+``u_part3`` with 12 um channels (33 um between ``u_part1`` and ``u_part2``), a
+25 um east column (``decision_egress``) and a 35 um south strip
+(``window_ctrl``, ``mbist_ctrl``, ``test_clock_unit``, ``reset_sync``). The
+monitor's keep-out is 25 x 25 um in the channel between ``u_part1`` and
+``u_part2``, with its south edge 130 um above the partitions' south edge,
+and only M8 and M9 cross it. LLR pins are on the west edge, decision pins on
+the east, AHB pins on the north, and clocks, resets and test pins on the
+south.
+
+The register-file macros have a 50 ps hold time at every input in their
+typical-only Liberty. Their clock pins are fed about 50 ps before the
+registers that drive them, so that their inputs' hold needs few buffers,
+and the inputs' setup is budgeted for the shorter cycle of about 839 ps.
+The remaining hold buffers are a line of their own in the cell count.
+
+Power
+-----
+
+The supply is one VDD and one VSS. A partition routes signals on M1 to M6
+and has its power pins on M6 straps. The engine routes signals on M1 to M7
+and has an M7, M8 and M9 grid fed from bumps at a 50 um pitch for each rail.
+Static IR is at most 3% for each rail at 1.25 times the functional
+workload's power. Drop scales with current, so that is 2.4% at the
+workload's power, shared as 0.6% in the partition and 1.8% in the engine.
+In shift, at the shift simulation's activity, the shares are 0.75% in the
+partition and 2.25% in the engine. SRAMs count at 1.1 mW for each 64x64, 1.6
+mW for each 64x256 and 0.3 mW for each 64x28.

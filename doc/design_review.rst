@@ -1,0 +1,120 @@
+Design review
+=============
+
+The architecture plan was reviewed by readers who had no part in it, each
+working concrete cases through the plan. Every finding below was checked
+against the plan and the kit files and changed the plan or the
+specification as stated. Rows 1 to 12 come from the first review, rows 13 to
+17 from a second reading of the plan, and rows 18 to 20 from the derivation
+of the specification's slot timing. The last column gives the test or run
+that covers the row and its result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by, result
+   * - 1
+     - A coupled state column crosses two registered boundaries: read in the column owner at cycle 0, v2c at the row owner's check node at 5, c2v_new back at the add at 10, next subtract at 12 to 13 against the required 9.
+     - serious
+     - Message pins cross the boundary inside pipeline stages; the partition port budgets split those cycles.
+     - RTL assertion on every state column's turnaround (at most 9 cycles) in the bench runs; flat timing in func at SS and FF. Assertion: not run yet. Flat timing: not run yet.
+   * - 2
+     - A coupled request that takes an issue slot in the column owner's stream waits on its hazard unit for a row that needs it, so both partitions deadlock at the first pass.
+     - serious
+     - One static schedule, the same in every partition, reserves the state read slot of rows 1 and 3 for the west neighbour; stalls depend only on the schedule.
+     - Workload run with a watchdog; RTL lockstep assertions on every received message. Not run yet.
+   * - 3
+     - Records of one shift need a read and a write of the same single-port check memory, so records take up to 3r cycles and the slot holds less than one pass.
+     - serious
+     - Records and posteriors share the 52 shift beats; the write-behind buffer keeps a macro's reads and writes in different cycles.
+     - Workload run prints cycles_per_position (goal 120, specified 116). Not run yet.
+   * - 4
+     - Reading ``v2c_fifo`` in write order adds an edge dc + 5 cycles after its read, so the turnaround is dc + 8.
+     - moderate
+     - Add order in the schedule ROM with the state edge first, ``v2c_fifo`` read by address, state edge's v2c from the check-node register, one state column per row as its last edge.
+     - Turnaround assertion as in row 1; ``model/ldpc_code.py`` checks the table rules. Table check: passes.
+   * - 5
+     - The chain's ends do not match the partitions' stream rates, and columns arrive in the rotation of their last access, so decisions leave scrambled.
+     - moderate
+     - Ingress prefetch, egress buffering, each column's rotation in the link tag, undone in the egress.
+     - Workload run compares every decision with the model. Not run yet.
+   * - 6
+     - With 1 ns steps at TT, phase 4 rises 6.0 ns after phase 0 at SS and misses the next rising edge of phase 0.
+     - serious
+     - Delay line sized for 1.0 ns at TT; the return is captured on the falling edge of phase 0; ``clk_test`` has a 50% duty cycle.
+     - Shift timing at SS and FF, at the engine and flat; scan shift simulation through every chain. Not run yet.
+   * - 7
+     - Delayed pulses are still in the line when ``scan_en`` changes, so some levels shift one bit more than others.
+     - serious
+     - An ICG admits ``clk_test`` to the line only in shift; ``scan_en`` changes only after two test cycles with the clock held low.
+     - Gate-level load, capture and unload simulation with SS and FF delays. Not run yet.
+   * - 8
+     - After a core reset the unreset memories still hold four old positions, which are decoded against new ones and leave at ``dec_``.
+     - serious
+     - A valid bit for each position, reset to empty and carried in the link tag; the egress drops empty positions.
+     - Core reset run of the bench; four-state simulation after reset. Not run yet.
+   * - 9
+     - A write waiting on the fabric-to-core handshake when ``rst_core_n`` asserts is performed after the release; a fabric reset alone makes the core see a new request.
+     - serious
+     - Each reset is synchronized into both domains; both halves of the handshake are held in reset while either is; core registers answer ERROR during a core reset.
+     - Bench runs with each reset during an AHB wait state and an access in the first cycle after each release. Not run yet.
+   * - 10
+     - A core reset in the middle of a position misframes every later position, since the demapper was not reset.
+     - moderate
+     - The ingress discards beats up to the next ``llr_last`` after a core reset and drops, and counts, a position whose ``llr_last`` is not on beat 88.
+     - Bench run with a core reset in the middle of a position on both streams. Not run yet.
+   * - 11
+     - Every macro input has 50 ps of hold at every corner, about five buffers for each of 1,620 inputs.
+     - moderate
+     - The plan's late macro clock branch is withdrawn by row 15. Hold buffers stay a line of their own in the cell estimate.
+     - Hold-buffer count after the clock tree. Not built yet.
+   * - 12
+     - Shift IR was limited only as a sum of two levels, so each level could use 3%.
+     - moderate
+     - Shift IR shares of 0.75% in the partition and 2.25% in the top.
+     - Shift IR script at both levels. Not built yet.
+   * - 13
+     - After a reset the first position is discarded and the next is coupled to it as if its state bits were known zeros; a dropped position pairs its successor with the wrong predecessor.
+     - serious
+     - An empty position is queued for each discarded or dropped one, and an empty column owner answers v2c = 0, so missing state counts as unknown. The model follows the same rule.
+     - Bench runs with a core reset and with misframed positions, compared exactly with the model. Not run yet.
+   * - 14
+     - With dc = 8 the records need 8,064 bits, at most 256 bits a cycle through one single-port macro, and the slot reaches 126 cycles against 120.
+     - serious
+     - Seven edges a row (E = 42, 20-bit records, 5 words a row), records interleaved with posteriors in 52 beats; the slot equation with the macro limit is in the specification (116 cycles).
+     - Workload run's cycles_per_position. Not run yet.
+   * - 15
+     - A macro clocked 50 ps after the registers that drive it needs its inputs stable until 100 ps, so the plan's late branch doubles the hold fix.
+     - moderate
+     - Clock the macros about 50 ps before their driving registers, and budget macro-input setup for the shorter cycle (about 839 ps).
+     - Hold-buffer count and macro-input setup after the clock tree. Not built yet.
+   * - 16
+     - With a 1.25 ns step phase 4 coincides with the next phase 0, and at SS phase 3 is 0.5 ns before it; at FF the steps are 0.73 ns. The tester supply needs 1 ns between edges, which no hold or IR check measures.
+     - serious
+     - A static trim of the delay line, held outside the scan chains, sets each step to 1 ns on the die under test; a script checks the spacing of all five phases modulo 5 ns with the matching trim at each corner.
+     - Not built yet: the delay line has no trim so far, and the spacing script does not exist. Listed as open.
+   * - 17
+     - ``reset_sync`` asserts its output asynchronously into synchronous-reset logic, so flops near live ports can go metastable and see the reset in different cycles.
+     - serious
+     - Both assertion and release of each reset are synchronized in every destination domain.
+     - Crossings check of the reset scheme; bench reset runs. Not run yet.
+   * - 18
+     - With six-word records a check macro serves one row's reads and the write of the row two before it, 12 accesses, in a 10-cycle window.
+     - serious
+     - 20-bit records fill exactly 5 words a row, and the access windows are fixed in the specification (reads in cycles 7k to 7k+4, writes in 7k+5 to 7k+9).
+     - Workload run compared with the model. Not run yet.
+   * - 19
+     - An empty row owner that sends c2v = 0 still makes the column owner write sat8(sat6(P)), clipping a valid neighbour's state column to 6 bits.
+     - serious
+     - The tag carries the sender's valid bit, and the column owner suppresses the write when it is low.
+     - Model comparison in every run that starts from an empty window. Not run yet.
+   * - 20
+     - Rows that share a transmitted column two rows apart can read it before its write lands, and the hazard unit tracks state columns only.
+     - moderate
+     - Adjacent rows share no transmitted column, and a column shared two rows apart is added no later than it is read; ``model/ldpc_code.py`` checks both rules.
+     - Table check: passes. Workload run compared with the model: not run yet.
