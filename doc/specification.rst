@@ -208,13 +208,20 @@ west neighbour in rows 1 and 3, whose state edge is coupled.
 A posterior column is stored in the rotation of its last access: stored lane
 i holds bit (i + rho) mod 64, and the partition keeps rho for each column.
 A read that wants shift s rotates the stored lanes left by (s - rho) mod 64,
-on the read data and on the bypass path alike, and sets rho to s.
+on the read data and on the bypass path alike, and sets rho to s. When the
+column owner suppresses a coupled write because the row owner is empty (it
+learns this from the c2v_old tag at L+3), the column keeps its old rotation:
+the owner restores the rho saved at the read and cancels the pending
+bypass.
 
-The state turnaround, from a state column's read in cycle R to the next
-row's subtract of the updated value, is 9 cycles at most: the add order puts
-the state edge first (L+6), and ``hazard_unit`` feeds the add register at
-R+7 or its one-cycle copy at R+8 into the rotator in place of the read
-data when the next read of that column is issued at R+6 or R+7. A read of a
+The state turnaround is the time from a state column's read in cycle R to
+the first cycle in which a subtract can use the updated value. It is 9
+cycles: the add order puts the state edge first (add at R+6), and
+``hazard_unit`` feeds the add register at R+7 or its one-cycle copy at R+8
+into the rotator in place of the read data when the next read of that
+column is issued at R+6 or R+7. With seven edges a row the next read comes
+at R+7, so the value waits one cycle in the copy register and the next
+subtract is at R+10. A read of a
 state column issued less than 6 cycles after the previous one stalls the
 sequencer. In the schedule above the state columns are read in consecutive
 rows twice a pass (rows 0 and 1 on s0, rows 2 and 3 on s1), each 7 cycles
@@ -331,7 +338,15 @@ Partition
      - BIST access and compare for the 16 macros
 
 ``LANES`` in ``ldpc_pkg`` is 64. The partition is hardened, so ``LANES`` is
-never overridden on an instance.
+never overridden on an instance. The first synthesis gave about 56,800
+cells and 11,500 flip-flops for the partition, twice the plan's estimate,
+because the per-check state (two record registers, the check-node and
+finalization registers, 5,100 flip-flops) and the link buffers were not in
+it. That state does not shrink with fewer lanes: at 32 lanes the partition
+was estimated at about 41,000 cells and the engine at about 180,000, still
+well above the plan's 128,000, while the slot would grow to about 160 cycles
+and miss the 120-cycle target. The design therefore keeps 64 lanes, and the
+RTL supports no other value.
 
 Top
 ---
