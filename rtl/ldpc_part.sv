@@ -156,8 +156,11 @@ module ldpc_part
   logic [4:0] tag_write_column;
   logic [5:0] tag_write_rotation;
 
+  logic [4:0] subtract_state_column;
+
   assign issue_fire = issue_request && !stall;
   assign suppress = subtract_coupled && !coupled_accept;
+  assign subtract_state_column = sched_column(subtract_row, 3'(EDGES - 1));
 
   hazard_unit u_hazard (
     .clk               (clk),
@@ -172,7 +175,7 @@ module ldpc_part
     .bypass_add        (bypass_add),
     .bypass_copy       (bypass_copy),
     .suppress          (suppress),
-    .suppress_column   (READ_COLUMN[subtract_row][EDGES-1][0]),
+    .suppress_column   (subtract_state_column[0]),
     .tag_read_column   (tag_read_column),
     .tag_read_rotation (tag_read_rotation),
     .tag_write         (tag_write),

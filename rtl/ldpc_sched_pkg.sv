@@ -3,44 +3,210 @@
 package ldpc_sched_pkg;
 
   // read order
-  localparam logic [4:0] READ_COLUMN [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{
-    '{5'd0, 5'd1, 5'd9, 5'd10, 5'd11, 5'd8, 5'd22},
-    '{5'd2, 5'd3, 5'd13, 5'd14, 5'd15, 5'd12, 5'd22},
-    '{5'd4, 5'd19, 5'd8, 5'd16, 5'd17, 5'd18, 5'd23},
-    '{5'd5, 5'd9, 5'd10, 5'd12, 5'd20, 5'd21, 5'd23},
-    '{5'd6, 5'd11, 5'd13, 5'd16, 5'd17, 5'd18, 5'd22},
-    '{5'd7, 5'd14, 5'd15, 5'd19, 5'd20, 5'd21, 5'd23}
-  };
+  function automatic logic [4:0] sched_column(input logic [2:0] row, input logic [2:0] position);
+    case ({row, position})
+      6'o00: sched_column = 5'd0;
+      6'o01: sched_column = 5'd1;
+      6'o02: sched_column = 5'd9;
+      6'o03: sched_column = 5'd10;
+      6'o04: sched_column = 5'd11;
+      6'o05: sched_column = 5'd8;
+      6'o06: sched_column = 5'd22;
+      6'o10: sched_column = 5'd2;
+      6'o11: sched_column = 5'd3;
+      6'o12: sched_column = 5'd13;
+      6'o13: sched_column = 5'd14;
+      6'o14: sched_column = 5'd15;
+      6'o15: sched_column = 5'd12;
+      6'o16: sched_column = 5'd22;
+      6'o20: sched_column = 5'd4;
+      6'o21: sched_column = 5'd19;
+      6'o22: sched_column = 5'd8;
+      6'o23: sched_column = 5'd16;
+      6'o24: sched_column = 5'd17;
+      6'o25: sched_column = 5'd18;
+      6'o26: sched_column = 5'd23;
+      6'o30: sched_column = 5'd5;
+      6'o31: sched_column = 5'd9;
+      6'o32: sched_column = 5'd10;
+      6'o33: sched_column = 5'd12;
+      6'o34: sched_column = 5'd20;
+      6'o35: sched_column = 5'd21;
+      6'o36: sched_column = 5'd23;
+      6'o40: sched_column = 5'd6;
+      6'o41: sched_column = 5'd11;
+      6'o42: sched_column = 5'd13;
+      6'o43: sched_column = 5'd16;
+      6'o44: sched_column = 5'd17;
+      6'o45: sched_column = 5'd18;
+      6'o46: sched_column = 5'd22;
+      6'o50: sched_column = 5'd7;
+      6'o51: sched_column = 5'd14;
+      6'o52: sched_column = 5'd15;
+      6'o53: sched_column = 5'd19;
+      6'o54: sched_column = 5'd20;
+      6'o55: sched_column = 5'd21;
+      6'o56: sched_column = 5'd23;
+      default: sched_column = '0;
+    endcase
+  endfunction
 
-  localparam logic [5:0] READ_SHIFT [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{
-    '{6'd17, 6'd8, 6'd32, 6'd15, 6'd63, 6'd57, 6'd60},
-    '{6'd48, 6'd26, 6'd12, 6'd62, 6'd3, 6'd49, 6'd55},
-    '{6'd0, 6'd57, 6'd34, 6'd29, 6'd13, 6'd40, 6'd3},
-    '{6'd2, 6'd3, 6'd1, 6'd48, 6'd27, 6'd54, 6'd3},
-    '{6'd28, 6'd56, 6'd63, 6'd29, 6'd44, 6'd29, 6'd28},
-    '{6'd58, 6'd37, 6'd2, 6'd53, 6'd12, 6'd23, 6'd37}
-  };
+  function automatic logic [5:0] sched_shift(input logic [2:0] row, input logic [2:0] position);
+    case ({row, position})
+      6'o00: sched_shift = 6'd17;
+      6'o01: sched_shift = 6'd8;
+      6'o02: sched_shift = 6'd32;
+      6'o03: sched_shift = 6'd15;
+      6'o04: sched_shift = 6'd63;
+      6'o05: sched_shift = 6'd57;
+      6'o06: sched_shift = 6'd60;
+      6'o10: sched_shift = 6'd48;
+      6'o11: sched_shift = 6'd26;
+      6'o12: sched_shift = 6'd12;
+      6'o13: sched_shift = 6'd62;
+      6'o14: sched_shift = 6'd3;
+      6'o15: sched_shift = 6'd49;
+      6'o16: sched_shift = 6'd55;
+      6'o20: sched_shift = 6'd0;
+      6'o21: sched_shift = 6'd57;
+      6'o22: sched_shift = 6'd34;
+      6'o23: sched_shift = 6'd29;
+      6'o24: sched_shift = 6'd13;
+      6'o25: sched_shift = 6'd40;
+      6'o26: sched_shift = 6'd3;
+      6'o30: sched_shift = 6'd2;
+      6'o31: sched_shift = 6'd3;
+      6'o32: sched_shift = 6'd1;
+      6'o33: sched_shift = 6'd48;
+      6'o34: sched_shift = 6'd27;
+      6'o35: sched_shift = 6'd54;
+      6'o36: sched_shift = 6'd3;
+      6'o40: sched_shift = 6'd28;
+      6'o41: sched_shift = 6'd56;
+      6'o42: sched_shift = 6'd63;
+      6'o43: sched_shift = 6'd29;
+      6'o44: sched_shift = 6'd44;
+      6'o45: sched_shift = 6'd29;
+      6'o46: sched_shift = 6'd28;
+      6'o50: sched_shift = 6'd58;
+      6'o51: sched_shift = 6'd37;
+      6'o52: sched_shift = 6'd2;
+      6'o53: sched_shift = 6'd53;
+      6'o54: sched_shift = 6'd12;
+      6'o55: sched_shift = 6'd23;
+      6'o56: sched_shift = 6'd37;
+      default: sched_shift = '0;
+    endcase
+  endfunction
 
-  localparam logic READ_COUPLED [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0},
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1},
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0},
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1},
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0},
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0}
-  };
+  function automatic logic [0:0] sched_coupled(input logic [2:0] row, input logic [2:0] position);
+    case ({row, position})
+      6'o00: sched_coupled = 1'd0;
+      6'o01: sched_coupled = 1'd0;
+      6'o02: sched_coupled = 1'd0;
+      6'o03: sched_coupled = 1'd0;
+      6'o04: sched_coupled = 1'd0;
+      6'o05: sched_coupled = 1'd0;
+      6'o06: sched_coupled = 1'd0;
+      6'o10: sched_coupled = 1'd0;
+      6'o11: sched_coupled = 1'd0;
+      6'o12: sched_coupled = 1'd0;
+      6'o13: sched_coupled = 1'd0;
+      6'o14: sched_coupled = 1'd0;
+      6'o15: sched_coupled = 1'd0;
+      6'o16: sched_coupled = 1'd1;
+      6'o20: sched_coupled = 1'd0;
+      6'o21: sched_coupled = 1'd0;
+      6'o22: sched_coupled = 1'd0;
+      6'o23: sched_coupled = 1'd0;
+      6'o24: sched_coupled = 1'd0;
+      6'o25: sched_coupled = 1'd0;
+      6'o26: sched_coupled = 1'd0;
+      6'o30: sched_coupled = 1'd0;
+      6'o31: sched_coupled = 1'd0;
+      6'o32: sched_coupled = 1'd0;
+      6'o33: sched_coupled = 1'd0;
+      6'o34: sched_coupled = 1'd0;
+      6'o35: sched_coupled = 1'd0;
+      6'o36: sched_coupled = 1'd1;
+      6'o40: sched_coupled = 1'd0;
+      6'o41: sched_coupled = 1'd0;
+      6'o42: sched_coupled = 1'd0;
+      6'o43: sched_coupled = 1'd0;
+      6'o44: sched_coupled = 1'd0;
+      6'o45: sched_coupled = 1'd0;
+      6'o46: sched_coupled = 1'd0;
+      6'o50: sched_coupled = 1'd0;
+      6'o51: sched_coupled = 1'd0;
+      6'o52: sched_coupled = 1'd0;
+      6'o53: sched_coupled = 1'd0;
+      6'o54: sched_coupled = 1'd0;
+      6'o55: sched_coupled = 1'd0;
+      6'o56: sched_coupled = 1'd0;
+      default: sched_coupled = '0;
+    endcase
+  endfunction
 
   // add order, as read positions
-  localparam logic [2:0] ADD_EDGE [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{
-    '{3'd6, 3'd5, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4},
-    '{3'd6, 3'd5, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4},
-    '{3'd6, 3'd3, 3'd4, 3'd5, 3'd0, 3'd1, 3'd2},
-    '{3'd6, 3'd4, 3'd5, 3'd0, 3'd1, 3'd2, 3'd3},
-    '{3'd6, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5},
-    '{3'd6, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5}
-  };
+  function automatic logic [2:0] sched_add_edge(input logic [2:0] row, input logic [2:0] position);
+    case ({row, position})
+      6'o00: sched_add_edge = 3'd6;
+      6'o01: sched_add_edge = 3'd5;
+      6'o02: sched_add_edge = 3'd0;
+      6'o03: sched_add_edge = 3'd1;
+      6'o04: sched_add_edge = 3'd2;
+      6'o05: sched_add_edge = 3'd3;
+      6'o06: sched_add_edge = 3'd4;
+      6'o10: sched_add_edge = 3'd6;
+      6'o11: sched_add_edge = 3'd5;
+      6'o12: sched_add_edge = 3'd0;
+      6'o13: sched_add_edge = 3'd1;
+      6'o14: sched_add_edge = 3'd2;
+      6'o15: sched_add_edge = 3'd3;
+      6'o16: sched_add_edge = 3'd4;
+      6'o20: sched_add_edge = 3'd6;
+      6'o21: sched_add_edge = 3'd3;
+      6'o22: sched_add_edge = 3'd4;
+      6'o23: sched_add_edge = 3'd5;
+      6'o24: sched_add_edge = 3'd0;
+      6'o25: sched_add_edge = 3'd1;
+      6'o26: sched_add_edge = 3'd2;
+      6'o30: sched_add_edge = 3'd6;
+      6'o31: sched_add_edge = 3'd4;
+      6'o32: sched_add_edge = 3'd5;
+      6'o33: sched_add_edge = 3'd0;
+      6'o34: sched_add_edge = 3'd1;
+      6'o35: sched_add_edge = 3'd2;
+      6'o36: sched_add_edge = 3'd3;
+      6'o40: sched_add_edge = 3'd6;
+      6'o41: sched_add_edge = 3'd0;
+      6'o42: sched_add_edge = 3'd1;
+      6'o43: sched_add_edge = 3'd2;
+      6'o44: sched_add_edge = 3'd3;
+      6'o45: sched_add_edge = 3'd4;
+      6'o46: sched_add_edge = 3'd5;
+      6'o50: sched_add_edge = 3'd6;
+      6'o51: sched_add_edge = 3'd0;
+      6'o52: sched_add_edge = 3'd1;
+      6'o53: sched_add_edge = 3'd2;
+      6'o54: sched_add_edge = 3'd3;
+      6'o55: sched_add_edge = 3'd4;
+      6'o56: sched_add_edge = 3'd5;
+      default: sched_add_edge = '0;
+    endcase
+  endfunction
 
   // first record word of each row in its check memory macro
-  localparam logic [3:0] RECORD_BASE [ldpc_pkg::ROWS] = '{4'd0, 4'd0, 4'd5, 4'd5, 4'd10, 4'd10};
+  function automatic logic [3:0] sched_record_base(input logic [2:0] row);
+    case (row)
+      3'd0: sched_record_base = 4'd0;
+      3'd1: sched_record_base = 4'd0;
+      3'd2: sched_record_base = 4'd5;
+      3'd3: sched_record_base = 4'd5;
+      3'd4: sched_record_base = 4'd10;
+      3'd5: sched_record_base = 4'd10;
+      default: sched_record_base = '0;
+    endcase
+  endfunction
 
 endpackage

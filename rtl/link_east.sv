@@ -93,7 +93,7 @@ module link_east
 
   assign record_read = shift_active && (step <= 6'd7 || (!step[0] && step <= 6'd50));
   assign record_read_macro = out_row[0];
-  assign record_read_addr = RECORD_BASE[out_row] + {1'b0, out_slot};
+  assign record_read_addr = sched_record_base(out_row) + {1'b0, out_slot};
 
   always_ff @(posedge clk) begin
     if (shift_start) begin

@@ -161,7 +161,7 @@ module link_west
                         && ((step >= 6'd5 && step <= 6'd7) || (!step[0] && step >= 6'd8 && step <= 6'd50)
                             || step >= 6'd51);
   assign record_write_macro = write_row[0];
-  assign record_write_addr = RECORD_BASE[write_row] + {1'b0, write_slot};
+  assign record_write_addr = sched_record_base(write_row) + {1'b0, write_slot};
   assign record_write_data = buffer[write_slot];
 
   always_ff @(posedge clk) begin

@@ -133,8 +133,8 @@ module part_sequencer
     end
   end
 
-  assign issue_column = READ_COLUMN[issue_row][issue_edge];
-  assign issue_shift = READ_SHIFT[issue_row][issue_edge];
+  assign issue_column = sched_column(issue_row, issue_edge);
+  assign issue_shift = sched_shift(issue_row, issue_edge);
   assign issue_state = issue_edge == 3'(EDGES - 1);
 
   // edge pipeline tokens
@@ -158,7 +158,7 @@ module part_sequencer
   always_ff @(posedge clk) begin
     token_row[1] <= issue_row;
     token_edge[1] <= issue_edge;
-    token_coupled[1] <= READ_COUPLED[issue_row][issue_edge];
+    token_coupled[1] <= sched_coupled(issue_row, issue_edge);
     for (int stage = 2; stage <= 4; stage++) begin
       token_row[stage] <= token_row[stage - 1];
       token_edge[stage] <= token_edge[stage - 1];
@@ -185,7 +185,7 @@ module part_sequencer
   assign node_row = token_row[4];
   assign fifo_write = node_valid && !node_state;
   assign fifo_write_addr = {node_row, node_edge};
-  assign message_new = finalize && READ_COUPLED[finalize_row][EDGES - 1];
+  assign message_new = finalize && sched_coupled(finalize_row, 3'(EDGES - 1));
 
   // add order
   logic       add_busy;
@@ -214,7 +214,7 @@ module part_sequencer
   end
 
   assign fifo_read = add_busy;
-  assign fifo_read_addr = {add_issue_row, ADD_EDGE[add_issue_row][add_index]};
+  assign fifo_read_addr = {add_issue_row, sched_add_edge(add_issue_row, add_index)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,9 +229,9 @@ module part_sequencer
     add_position <= finalize ? 3'd0 : add_index;
   end
 
-  assign add_edge = ADD_EDGE[add_row][add_position];
+  assign add_edge = sched_add_edge(add_row, add_position);
   assign add_state = add_position == 3'd0;
-  assign add_coupled = add_valid && add_state && READ_COUPLED[add_row][EDGES - 1];
+  assign add_coupled = add_valid && add_state && sched_coupled(add_row, 3'(EDGES - 1));
 
   // An empty row owner must not change this partition's state column, so the
   // coupled write is held back when the west position is not valid.
@@ -254,7 +254,7 @@ module part_sequencer
   end
 
   always_ff @(posedge clk) begin
-    write_column <= READ_COLUMN[add_row][add_edge];
+    write_column <= sched_column(add_row, add_edge);
     write_state <= add_state;
     write_coupled <= add_coupled;
   end
@@ -301,7 +301,7 @@ module part_sequencer
   end
 
   assign record_read_slot = window_step;
-  assign record_read_addr = RECORD_BASE[window_row[2:0]] + {1'b0, window_step};
+  assign record_read_addr = sched_record_base(window_row[2:0]) + {1'b0, window_step};
 
   always_comb begin
     record_write = '0;
@@ -318,7 +318,7 @@ module part_sequencer
     end
   end
 
-  assign record_write_addr = RECORD_BASE[write_row] + {1'b0, record_write_slot};
+  assign record_write_addr = sched_record_base(write_row) + {1'b0, record_write_slot};
 
   // strobes only between phases or in a phase's last cycle
   always_ff @(posedge clk) begin

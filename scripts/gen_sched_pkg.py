@@ -15,22 +15,27 @@ WORD_BITS = 256
 
 
 def table(name, width, rows):
-    lines = [f"  localparam logic [{width - 1}:0] {name} [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{{"]
-    for index, row in enumerate(rows):
-        values = ", ".join(f"{width}'d{value}" for value in row)
-        separator = "," if index < len(rows) - 1 else ""
-        lines.append(f"    '{{{values}}}{separator}")
-    lines.append("  };")
+    """A function that returns one entry of a row-by-edge table."""
+    lines = [
+        f"  function automatic logic [{width - 1}:0] {name}(input logic [2:0] row, input logic [2:0] position);",
+        "    case ({row, position})",
+    ]
+    for row, values in enumerate(rows):
+        for position, value in enumerate(values):
+            lines.append(f"      6'o{row}{position}: {name} = {width}'d{int(value)};")
+    lines += [f"      default: {name} = '0;", "    endcase", "  endfunction"]
     return lines
 
 
-def flag_table(name, rows):
-    lines = [f"  localparam logic {name} [ldpc_pkg::ROWS][ldpc_pkg::EDGES] = '{{"]
-    for index, row in enumerate(rows):
-        values = ", ".join(f"1'b{int(value)}" for value in row)
-        separator = "," if index < len(rows) - 1 else ""
-        lines.append(f"    '{{{values}}}{separator}")
-    lines.append("  };")
+def row_table(name, width, values):
+    """A function that returns one entry of a per-row table."""
+    lines = [
+        f"  function automatic logic [{width - 1}:0] {name}(input logic [2:0] row);",
+        "    case (row)",
+    ]
+    for row, value in enumerate(values):
+        lines.append(f"      3'd{row}: {name} = {width}'d{value};")
+    lines += [f"      default: {name} = '0;", "    endcase", "  endfunction"]
     return lines
 
 
@@ -50,18 +55,17 @@ def render():
         "",
         "  // read order",
     ]
-    lines += table("READ_COLUMN", 5, columns)
+    lines += table("sched_column", 5, columns)
     lines.append("")
-    lines += table("READ_SHIFT", 6, shifts)
+    lines += table("sched_shift", 6, shifts)
     lines.append("")
-    lines += flag_table("READ_COUPLED", coupled)
+    lines += table("sched_coupled", 1, coupled)
     lines.append("")
     lines.append("  // add order, as read positions")
-    lines += table("ADD_EDGE", 3, adds)
+    lines += table("sched_add_edge", 3, adds)
     lines.append("")
     lines.append("  // first record word of each row in its check memory macro")
-    bases = ", ".join(f"4'd{(row // 2) * words}" for row in range(ldpc_code.ROWS))
-    lines.append(f"  localparam logic [3:0] RECORD_BASE [ldpc_pkg::ROWS] = '{{{bases}}};")
+    lines += row_table("sched_record_base", 4, [(row // 2) * words for row in range(ldpc_code.ROWS)])
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
 
