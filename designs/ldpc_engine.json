@@ -72,7 +72,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=starve",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=misframe"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,7 +88,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_64x256",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "ldpc_part"
   ],
   "platform": "asap7",
   "flow": {

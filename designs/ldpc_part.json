@@ -56,7 +56,15 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=starve",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=misframe"
     ]
   },
   "spec": "doc/specification.rst",

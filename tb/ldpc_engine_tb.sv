@@ -1,0 +1,1034 @@
+// Engine testbench
+
+`timescale 1ns / 1ps
+
+module ldpc_engine_tb;
+
+  import ldpc_pkg::*;
+
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_POSITIONS = 64;
+  localparam int AHB_TIMEOUT = 400;
+  localparam int QUIET_CYCLES = 700;
+  localparam int CYCLE_GOAL = 120;
+
+  // AHB-Lite encodings
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'b010;
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABANDONED = 2;
+  localparam int NO_RESET = 0;
+  localparam int CORE_RESET = 1;
+  localparam int FABRIC_RESET = 2;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] SCRATCH = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] CONTROL = 12'h00C;
+  localparam logic [11:0] POS_IN = 12'h010;
+  localparam logic [11:0] POS_OUT = 12'h014;
+  localparam logic [11:0] POS_DROPPED = 12'h018;
+  localparam logic [11:0] SLOTS = 12'h01C;
+  localparam logic [11:0] BIST_FAIL0 = 12'h020;
+  localparam logic [11:0] BIST_FAIL1 = 12'h024;
+  localparam logic [11:0] BIST_FAIL2 = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
+
+  // entries of tests/cases/counts.hex
+  localparam int LOW_POSITIONS = 0;
+  localparam int LOW_OUTPUTS = 1;
+  localparam int CUT_POSITION = 2;
+  localparam int CUT_BEAT = 3;
+  localparam int CUT_OUTPUTS = 4;
+  localparam int MISFRAME_BEATS = 5;
+  localparam int MISFRAME_OUTPUTS = 6;
+  localparam int MISFRAME_DROPPED = 7;
+  localparam int MISFRAME_POSITIONS = 8;
+  localparam int HIGH_POSITIONS = 9;
+  localparam int HIGH_OUTPUTS = 10;
+
+  logic clk_core;
+  logic clk_fabric;
+  logic clk_test;
+  logic rst_core_n;
+  logic rst_fabric_n;
+  logic llr_valid;
+  logic llr_ready;
+  logic llr_last;
+  logic [95:0] llr_data;
+  logic dec_valid;
+  logic dec_ready;
+  logic dec_last;
+  logic [31:0] dec_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ldpc_engine dut (
+    .clk_core     (clk_core),
+    .clk_fabric   (clk_fabric),
+    .clk_test     (clk_test),
+    .rst_core_n   (rst_core_n),
+    .rst_fabric_n (rst_fabric_n),
+    .llr_valid    (llr_valid),
+    .llr_ready    (llr_ready),
+    .llr_last     (llr_last),
+    .llr_data     (llr_data),
+    .dec_valid    (dec_valid),
+    .dec_ready    (dec_ready),
+    .dec_last     (dec_last),
+    .dec_data     (dec_data),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hburst   (ahb_hburst),
+    .ahb_hprot    (ahb_hprot),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hresp    (ahb_hresp),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // the only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  string test;
+  int errors;
+  bit stopping;
+  logic [31:0] counts [16];
+  longint core_cycle;
+
+  // LLR stream
+  logic [96:0] llr_stream [MAX_BEATS];
+  int llr_beats;
+  int llr_next;
+  int llr_stop;
+  int preamble_request;
+  int preamble_sent;
+  logic llr_is_preamble;
+  bit starve;
+  int llr_gap;
+  int llr_positions_taken;
+  logic [31:0] llr_random;
+
+  // expected decisions before and after a cut
+  logic [31:0] first_words [MAX_WORDS];
+  logic [31:0] second_words [MAX_WORDS];
+  int first_count;
+  int second_count;
+  int first_label [MAX_POSITIONS];
+  int second_label_base;
+  string compare_kind;
+
+  // decision monitor
+  int phase;
+  int phase_outputs;
+  int outputs_total;
+  int dec_beat;
+  int beat_mismatches;
+  int first_bad_beat;
+  logic [31:0] first_bad_expected;
+  logic [31:0] first_bad_seen;
+  int positions_failed;
+  longint output_cycle [MAX_POSITIONS];
+  int cut_request;
+  int cut_seen;
+  logic dec_pending;
+  logic [32:0] dec_held;
+  bit stability_check;
+  bit monitor_armed;
+
+  // decision back-pressure
+  bit backpressure;
+  int dec_hold;
+  int dec_taken;
+  logic [31:0] dec_random;
+
+  // reset watch
+  int core_reset_age;
+  int core_release_age;
+  int dec_beat_at_reset;
+  int llr_next_at_reset;
+  bit watch_llr_blocked;
+
+  // clocks
+  initial begin
+    real period_ns;
+    real core_half_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+
+    // keep core edges on even picoseconds, fabric edges on odd ones, so they never meet
+    core_half_ns = 2.0 * $rtoi(period_ns * 250.0 + 0.5) / 1000.0;
+    clk_core = 1'b0;
+    forever #(core_half_ns) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fabric = 1'b0;
+    #0.371;
+    forever #1.25 clk_fabric = ~clk_fabric;
+  end
+
+  // stop and report
+  task automatic fail_now(input string reason);
+    if (!stopping) $display("BENCH FAIL %s: %s", test, reason);
+    stopping = 1'b1;
+    $finish;
+
+    // $finish takes effect at the end of the time step, so hold the caller here
+    forever #1us;
+  endtask
+
+  task automatic error(input string message);
+    $display("[%t] error: %s", $realtime, message);
+    errors++;
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // LLR driver
+  always @(posedge clk_core) begin : llr_driver
+    int next;
+    int sent;
+    int gap;
+    logic [31:0] random;
+    next = llr_next;
+    sent = preamble_sent;
+    gap = llr_gap;
+    random = llr_random;
+
+    // count the beat taken at this edge
+    if (llr_valid && llr_ready) begin
+      if (llr_is_preamble) begin
+        sent = sent + 1;
+      end else begin
+        next = next + 1;
+        if (llr_last) llr_positions_taken <= llr_positions_taken + 1;
+      end
+      gap = 0;
+      if (starve) begin
+        random = xorshift(random);
+        if (llr_last && !llr_is_preamble && llr_positions_taken % 3 == 1) begin
+          gap = 150 + int'(random[15:0]) % 180;
+        end else if (random[18:16] == 3'd0) begin
+          gap = 1 + int'(random[23:20]) % 6;
+        end
+      end
+    end else if (gap > 0) begin
+      gap = gap - 1;
+    end
+
+    // offer the next beat, holding one that was not taken
+    if (llr_valid && !llr_ready) begin
+      llr_valid <= 1'b1;
+    end else if (sent < preamble_request) begin
+      llr_valid <= 1'b1;
+      llr_last <= 1'b1;
+      llr_data <= '0;
+      llr_is_preamble <= 1'b1;
+    end else if (next < llr_stop && gap == 0) begin
+      llr_valid <= 1'b1;
+      {llr_last, llr_data} <= llr_stream[next];
+      llr_is_preamble <= 1'b0;
+    end else begin
+      llr_valid <= 1'b0;
+      llr_is_preamble <= 1'b0;
+    end
+
+    llr_next <= next;
+    preamble_sent <= sent;
+    llr_gap <= gap;
+    llr_random <= random;
+  end
+
+  // decision back-pressure
+  always @(posedge clk_core) begin : dec_ready_driver
+    logic [31:0] random;
+    random = xorshift(dec_random);
+    if (!backpressure) begin
+      dec_ready <= 1'b1;
+    end else if (dec_hold > 0) begin
+      dec_ready <= 1'b0;
+      dec_hold <= dec_hold - 1;
+    end else if (dec_valid && dec_ready && dec_last && dec_taken % 3 == 1) begin
+      dec_ready <= 1'b0;
+      dec_hold <= 200 + int'(random[15:0]) % 150;
+    end else begin
+      dec_ready <= random[20];
+    end
+    if (dec_valid && dec_ready && dec_last) dec_taken <= dec_taken + 1;
+    dec_random <= random;
+  end
+
+  // decision monitor
+  always @(posedge clk_core) begin
+    if (monitor_armed) check_decision_beat();
+  end
+
+  task automatic check_decision_beat();
+    int index;
+    int label;
+    logic [31:0] expected;
+
+    // drop a position cut by a reset or BIST
+    if (cut_seen != cut_request) begin
+      if (dec_beat != 0) begin
+        $display("[%t] decision position cut after %0d beats", $realtime, dec_beat);
+      end
+      cut_seen = cut_request;
+      phase = 1;
+      phase_outputs = 0;
+      dec_beat = 0;
+      beat_mismatches = 0;
+      dec_pending = 1'b0;
+    end
+
+    // hold a beat until it is taken
+    if (dec_pending && stability_check && rst_core_n) begin
+      if (!dec_valid || {dec_last, dec_data} != dec_held) begin
+        error("dec_ beat changed before it was taken");
+      end
+    end
+    dec_pending = dec_valid && !dec_ready;
+    dec_held = {dec_last, dec_data};
+
+    if (dec_valid && dec_ready) begin
+      if (phase_outputs >= (phase == 0 ? first_count : second_count)) begin
+        fail_now($sformatf("decision beat after the last expected position (phase %0d, %0d positions)",
+                           phase, phase_outputs));
+      end
+      label = phase == 0 ? first_label[phase_outputs] : second_label_base + phase_outputs;
+      index = phase_outputs * DEC_BEATS + dec_beat;
+      expected = phase == 0 ? first_words[index] : second_words[index];
+
+      // compare one beat
+      if (dec_data != expected) begin
+        if (beat_mismatches == 0) begin
+          first_bad_beat = dec_beat;
+          first_bad_expected = expected;
+          first_bad_seen = dec_data;
+        end
+        beat_mismatches++;
+        if (positions_failed < 2) begin
+          $display("[%t] mismatch: position %0d beat %0d expected %08h seen %08h", $realtime, label,
+                   dec_beat, expected, dec_data);
+        end
+      end
+      if (dec_last != (dec_beat == DEC_BEATS - 1)) begin
+        fail_now($sformatf("dec_last %0d on beat %0d of position %0d", dec_last, dec_beat, label));
+      end
+
+      // close a position on dec_last
+      if (dec_last) begin
+        if (beat_mismatches != 0) begin
+          positions_failed++;
+          error($sformatf("position %0d differs from the %s in %0d of %0d beats, first beat %0d expected %08h seen %08h",
+                          label, compare_kind, beat_mismatches, DEC_BEATS, first_bad_beat,
+                          first_bad_expected, first_bad_seen));
+        end else begin
+          $display("[%t] position %0d matches the %s", $realtime, label, compare_kind);
+        end
+        if (outputs_total < MAX_POSITIONS) output_cycle[outputs_total] = core_cycle;
+        outputs_total++;
+        phase_outputs++;
+        dec_beat = 0;
+        beat_mismatches = 0;
+      end else begin
+        dec_beat++;
+      end
+    end
+  endtask
+
+  // ports while the core is in reset and just after
+  always @(posedge clk_core) begin : reset_watch
+    if (!rst_core_n) begin
+      if (core_reset_age == 0) begin
+        dec_beat_at_reset = dec_beat;
+        llr_next_at_reset = llr_next;
+      end
+      if (core_reset_age >= 5) begin
+        if (llr_ready) fail_now("llr_ready high while the core is in reset");
+        if (dec_valid) fail_now("dec_valid high while the core is in reset");
+      end
+      core_reset_age++;
+      core_release_age = 0;
+    end else begin
+      if (core_release_age < 8 && dec_valid) fail_now("dec_valid high just after a core reset");
+      if (core_release_age < 1000) core_release_age++;
+      core_reset_age = 0;
+    end
+    if (watch_llr_blocked && llr_ready) fail_now("llr_ready high after BIST started");
+  end
+
+  // AHB-Lite master
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input int reset_in_wait,
+                              output logic [31:0] rdata, output int response);
+    int cycles;
+    bit error_first;
+
+    // address phase
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= NONSEQ;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    cycles = 0;
+    do begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > AHB_TIMEOUT) fail_now($sformatf("AHB address phase at %03h never taken", address));
+    end while (!ahb_hreadyout);
+
+    // data phase
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+    ahb_hwdata <= wdata;
+    error_first = 1'b0;
+    cycles = 0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hreadyout) break;
+      cycles++;
+      if (ahb_hresp) begin
+        error_first = 1'b1;
+      end else if (error_first) begin
+        fail_now($sformatf("ERROR response at %03h lost hresp in its second cycle", address));
+      end
+      if (cycles == 1 && !ahb_hresp && reset_in_wait == CORE_RESET) begin
+        #0.3 rst_core_n = 1'b0;
+        $display("[%t] core reset asserted in a wait state of the access to %03h", $realtime, address);
+      end
+      if (cycles == 1 && !ahb_hresp && reset_in_wait == FABRIC_RESET) begin
+        #0.3 rst_fabric_n = 1'b0;
+        $display("[%t] fabric reset asserted in a wait state of the access to %03h", $realtime, address);
+        rdata = 'x;
+        response = ABANDONED;
+        return;
+      end
+      if (cycles > AHB_TIMEOUT) fail_now($sformatf("AHB access to %03h never completed", address));
+    end
+    rdata = ahb_hrdata;
+    response = ahb_hresp ? ERROR : OKAY;
+    if (ahb_hresp && !error_first) fail_now($sformatf("one-cycle ERROR response at %03h", address));
+    if (reset_in_wait != NO_RESET && cycles == 0) begin
+      fail_now($sformatf("access to %03h had no wait state", address));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    int response;
+    ahb_transfer(1'b0, address, '0, WORD, NO_RESET, value, response);
+    if (response != OKAY) error($sformatf("read of %03h got ERROR", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(1'b1, address, value, WORD, NO_RESET, unused, response);
+    if (response != OKAY) error($sformatf("write of %03h got ERROR", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    logic [31:0] seen;
+    ahb_read(address, seen);
+    if (seen !== value) begin
+      error($sformatf("%s reads %08h, expected %08h", name, seen, value));
+    end else begin
+      $display("[%t] %s = %08h", $realtime, name, seen);
+    end
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] unused;
+    int response;
+    string kind;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, size, NO_RESET, unused, response);
+    kind = write ? "write" : "read";
+    if (response != ERROR) begin
+      error($sformatf("%s of %03h with hsize %0d got OKAY, expected ERROR", kind, address, size));
+    end
+  endtask
+
+  // waits
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  task automatic wait_phase_outputs(input int count, input int limit);
+    int cycles;
+    cycles = 0;
+    while (phase_outputs < count) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail_now($sformatf("%0d of %0d positions left in phase %0d after %0d cycles", phase_outputs,
+                           count, phase, limit));
+      end
+    end
+  endtask
+
+  task automatic expect_quiet(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (dec_valid) fail_now("dec_valid high with no position left to decode");
+    end
+  endtask
+
+  // case files
+  task automatic load_stream(input string name, input int beats);
+    if (beats > MAX_BEATS) fail_now($sformatf("%s holds %0d beats, the bench takes %0d", name, beats, MAX_BEATS));
+    $readmemh({"tests/cases/", name}, llr_stream);
+    llr_beats = beats;
+    $display("[%t] loaded %s: %0d beats", $realtime, name, beats);
+  endtask
+
+  task automatic load_expected(input string first, input int first_positions, input string second,
+                               input int second_positions, input string kind);
+    if (first_positions > MAX_POSITIONS || second_positions > MAX_POSITIONS) fail_now("too many positions");
+    $readmemh({"tests/cases/", first}, first_words);
+    if (second != "") $readmemh({"tests/cases/", second}, second_words);
+    first_count = first_positions;
+    second_count = second_positions;
+    compare_kind = kind;
+  endtask
+
+  // number the well-framed positions of the stream
+  task automatic label_positions();
+    int length;
+    int position;
+    int valid;
+    length = 0;
+    position = 0;
+    valid = 0;
+    for (int beat = 0; beat < llr_beats; beat++) begin
+      length++;
+      if (llr_stream[beat][96]) begin
+        if (length == LLR_BEATS && valid < MAX_POSITIONS) begin
+          first_label[valid] = position;
+          valid++;
+        end
+        position++;
+        length = 0;
+      end
+    end
+  endtask
+
+  // resets
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    fabric_cycles(12);
+    monitor_armed = 1'b1;
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_cycles(8);
+    $display("[%t] out of reset", $realtime);
+  endtask
+
+  // Every stream starts with a one-beat position that carries llr_last. It ends the
+  // discard that follows a reset or BIST, and otherwise is dropped, so the window
+  // gets one empty position either way.
+  task automatic start_stream(input int stop);
+    preamble_request++;
+    llr_stop = stop;
+  endtask
+
+  // counters
+  task automatic check_counters(input int positions_in, input int positions_out);
+    logic [31:0] slots;
+    expect_register(POS_IN, positions_in, "POS_IN");
+    expect_register(POS_OUT, positions_out, "POS_OUT");
+    ahb_read(SLOTS, slots);
+    $display("[%t] SLOTS = %0d", $realtime, slots);
+    if (slots < positions_in) error($sformatf("SLOTS %0d below POS_IN %0d", slots, positions_in));
+  endtask
+
+  task automatic check_bist_result();
+    expect_register(STATUS, 32'h2, "STATUS after BIST");
+    expect_register(BIST_FAIL0, '0, "BIST_FAIL0");
+    expect_register(BIST_FAIL1, '0, "BIST_FAIL1");
+    expect_register(BIST_FAIL2, '0, "BIST_FAIL2");
+  endtask
+
+  task automatic wait_bist_done(output longint done_cycle);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(STATUS, status);
+      polls++;
+      if (polls > 400) fail_now("BIST never finished");
+    end while (!status[1]);
+    done_cycle = core_cycle;
+    if (status[0]) error("STATUS shows BIST busy and done together");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint span;
+    int spacing;
+    int first;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+    start_stream(llr_beats);
+    wait_phase_outputs(first_count, 200 * first_count + 2000);
+
+    // measure the steady-state spacing of positions at dec_
+    first = 4;
+    span = output_cycle[first_count - 1] - output_cycle[first];
+    spacing = int'((span + (first_count - 1 - first) / 2) / (first_count - 1 - first));
+    $display("FIGURE cycles_per_position %0d", spacing);
+    if (spacing > CYCLE_GOAL) error($sformatf("%0d cycles per position, goal %0d", spacing, CYCLE_GOAL));
+
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[LOW_POSITIONS], first_count);
+  endtask
+
+  task automatic run_extra_passes();
+    load_stream("highsnr_llr.hex", counts[HIGH_POSITIONS] * LLR_BEATS);
+    load_expected("highsnr_code.hex", counts[HIGH_OUTPUTS], "", 0, "transmitted codeword");
+    label_positions();
+    power_on();
+    start_stream(llr_beats);
+    wait_phase_outputs(first_count, 900 * first_count + 2000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[HIGH_POSITIONS], first_count);
+  endtask
+
+  task automatic run_core_reset();
+    int cut_at;
+    int response;
+    logic [31:0] unused;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "lowsnr_cut_dec.hex", counts[CUT_OUTPUTS], "model");
+    label_positions();
+    second_label_base = counts[CUT_POSITION] + 1;
+    power_on();
+
+    // stop the LLR stream inside the cut position
+    cut_at = counts[CUT_POSITION] * LLR_BEATS + counts[CUT_BEAT];
+    start_stream(cut_at);
+    while (llr_next < cut_at) @(posedge clk_core);
+    $display("[%t] LLR stream held at position %0d beat %0d", $realtime, counts[CUT_POSITION], counts[CUT_BEAT]);
+
+    // wait for a decision position in progress
+    for (int cycles = 0; !(dec_beat >= 1 && dec_beat <= 24); cycles++) begin
+      @(posedge clk_core);
+      if (cycles > 1500) fail_now("no decision position in progress to cut");
+    end
+
+    // start a core register write and reset the core in its wait state
+    ahb_transfer(1'b1, CONTROL, 32'h1, WORD, CORE_RESET, unused, response);
+    llr_stop = llr_beats;
+    if (response != ERROR) error("CONTROL write waiting at the core reset did not end with ERROR");
+    if (rst_core_n) fail_now("core reset not asserted");
+    fabric_cycles(8);
+
+    // both streams were inside a position at the reset
+    if (dec_beat_at_reset < 1 || dec_beat_at_reset >= DEC_BEATS) begin
+      error($sformatf("decision stream at beat %0d when the reset asserted", dec_beat_at_reset));
+    end
+    if (llr_next_at_reset <= counts[CUT_POSITION] * LLR_BEATS ||
+        llr_next_at_reset >= (counts[CUT_POSITION] + 1) * LLR_BEATS) begin
+      error($sformatf("LLR stream at beat %0d when the reset asserted", llr_next_at_reset));
+    end
+
+    // release, then use every port in the first cycle
+    @(negedge clk_fabric);
+    cut_request++;
+    rst_core_n = 1'b1;
+    $display("[%t] core reset released, decision beat %0d and LLR beat %0d at the reset", $realtime,
+             dec_beat_at_reset, llr_next_at_reset);
+    expect_register(POS_OUT, '0, "POS_OUT just after the core reset");
+    expect_register(STATUS, '0, "STATUS after the reset");
+
+    wait_phase_outputs(second_count, 200 * second_count + 3000);
+    expect_register(STATUS, '0, "STATUS at the end");
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[LOW_POSITIONS] - counts[CUT_POSITION] - 1, second_count);
+    expect_register(POS_DROPPED, '0, "POS_DROPPED");
+  endtask
+
+  task automatic run_fabric_reset();
+    int response;
+    logic [31:0] unused;
+    logic [31:0] value;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+    start_stream(llr_beats);
+    wait_phase_outputs(6, 4000);
+    ahb_write(SCRATCH, 32'h5EED_CAFE);
+    expect_register(SCRATCH, 32'h5EED_CAFE, "SCRATCH");
+
+    // reset the fabric side in the wait state of a core register read
+    ahb_transfer(1'b0, POS_IN, '0, WORD, FABRIC_RESET, unused, response);
+    if (response != ABANDONED) fail_now("fabric reset not asserted in a wait state");
+    fabric_cycles(8);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    $display("[%t] fabric reset released", $realtime);
+
+    // first cycle after the release
+    expect_register(ID, ID_VALUE, "ID just after the fabric reset");
+    expect_register(SCRATCH, '0, "SCRATCH after the fabric reset");
+    ahb_read(POS_IN, value);
+    if (value < 10) error($sformatf("POS_IN %0d after the fabric reset, core counters must be kept", value));
+    expect_register(STATUS, '0, "STATUS");
+
+    wait_phase_outputs(first_count, 200 * first_count + 2000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[LOW_POSITIONS], first_count);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+
+    // reset values
+    expect_register(ID, ID_VALUE, "ID");
+    expect_register(SCRATCH, '0, "SCRATCH");
+    expect_register(STATUS, '0, "STATUS");
+    expect_register(CONTROL, '0, "CONTROL");
+    expect_register(POS_IN, '0, "POS_IN");
+    expect_register(POS_OUT, '0, "POS_OUT");
+    expect_register(POS_DROPPED, '0, "POS_DROPPED");
+    expect_register(BIST_FAIL0, '0, "BIST_FAIL0");
+    expect_register(BIST_FAIL1, '0, "BIST_FAIL1");
+    expect_register(BIST_FAIL2, '0, "BIST_FAIL2");
+
+    // scratch patterns
+    ahb_write(SCRATCH, 32'hA5A5_5A5A);
+    expect_register(SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    ahb_write(SCRATCH, 32'h5A5A_A5A5);
+    expect_register(SCRATCH, 32'h5A5A_A5A5, "SCRATCH");
+    ahb_write(SCRATCH, 32'hFFFF_FFFF);
+    expect_register(SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    ahb_write(SCRATCH, 32'h0000_0001);
+    expect_register(SCRATCH, 32'h0000_0001, "SCRATCH");
+
+    // writes to read-only registers are ignored
+    ahb_write(ID, 32'h0);
+    ahb_write(STATUS, 32'hFFFF_FFFF);
+    ahb_write(POS_IN, 32'h1234);
+    ahb_write(BIST_FAIL0, 32'hFFFF_FFFF);
+    expect_register(ID, ID_VALUE, "ID after a write");
+    expect_register(STATUS, '0, "STATUS after a write");
+    expect_register(POS_IN, '0, "POS_IN after a write");
+    expect_register(BIST_FAIL0, '0, "BIST_FAIL0 after a write");
+
+    // ERROR for every size but a word
+    for (int size = 0; size < 8; size++) begin
+      if (size != WORD) begin
+        expect_error(1'b0, SCRATCH, size);
+        expect_error(1'b1, SCRATCH, size);
+        expect_error(1'b0, STATUS, size);
+        expect_error(1'b1, CONTROL, size);
+      end
+    end
+    expect_register(SCRATCH, 32'h0000_0001, "SCRATCH after refused writes");
+    expect_register(STATUS, '0, "STATUS after refused CONTROL writes");
+
+    // ERROR for addresses not listed
+    expect_error(1'b0, 12'h02C, WORD);
+    expect_error(1'b1, 12'h02C, WORD);
+    expect_error(1'b0, 12'h030, WORD);
+    expect_error(1'b1, 12'h040, WORD);
+    expect_error(1'b0, 12'h100, WORD);
+    expect_error(1'b1, 12'h800, WORD);
+    expect_error(1'b0, 12'hFFC, WORD);
+    expect_error(1'b1, 12'hFFC, WORD);
+    expect_error(1'b0, 12'h001, WORD);
+    expect_error(1'b1, 12'h006, WORD);
+    expect_error(1'b1, 12'h00D, WORD);
+    expect_register(SCRATCH, 32'h0000_0001, "SCRATCH after writes to unlisted addresses");
+    expect_register(STATUS, '0, "STATUS after writes to unlisted addresses");
+
+    // idle transfers get a zero-wait OKAY
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= IDLE;
+    ahb_haddr <= STATUS;
+    fabric_cycles(3);
+    if (!ahb_hreadyout || ahb_hresp) error("IDLE transfer did not get a zero-wait OKAY");
+    ahb_hsel <= 1'b0;
+    fabric_cycles(1);
+
+    // core registers answer ERROR while the core is in reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    fabric_cycles(8);
+    expect_error(1'b0, STATUS, WORD);
+    expect_error(1'b0, POS_OUT, WORD);
+    expect_error(1'b1, CONTROL, WORD);
+    expect_register(ID, ID_VALUE, "ID while the core is in reset");
+    expect_register(SCRATCH, 32'h0000_0001, "SCRATCH while the core is in reset");
+    @(negedge clk_fabric);
+    rst_core_n = 1'b1;
+    expect_register(POS_IN, '0, "POS_IN just after the core reset");
+    expect_register(STATUS, '0, "STATUS after the refused CONTROL write");
+
+    // counters over a short stream
+    start_stream(8 * LLR_BEATS);
+    wait_phase_outputs(4, 3000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(8, 4);
+    expect_register(POS_DROPPED, '0, "POS_DROPPED");
+
+    // CONTROL bit 1 clears the counters
+    ahb_write(CONTROL, 32'h2);
+    expect_register(POS_IN, '0, "POS_IN after clearing");
+    expect_register(POS_OUT, '0, "POS_OUT after clearing");
+    expect_register(POS_DROPPED, '0, "POS_DROPPED after clearing");
+    ahb_read(SLOTS, value);
+    if (value > 4) error($sformatf("SLOTS %0d just after clearing", value));
+    expect_register(CONTROL, '0, "CONTROL");
+    expect_register(STATUS, '0, "STATUS");
+  endtask
+
+  task automatic run_bist();
+    longint started;
+    longint done;
+    longint first_run;
+    longint second_run;
+    logic [31:0] status;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+
+    // one BIST run
+    ahb_write(CONTROL, 32'h1);
+    started = core_cycle;
+    ahb_read(STATUS, status);
+    if (status[2:0] != 3'b001) error($sformatf("STATUS %0h just after BIST started, expected busy", status));
+    wait_bist_done(done);
+    first_run = done - started;
+    $display("[%t] BIST finished within %0d cycles", $realtime, first_run);
+    if (first_run < 640) error("BIST finished in fewer than 640 cycles");
+    check_bist_result();
+
+    // a second start while BIST runs is ignored
+    ahb_write(CONTROL, 32'h1);
+    started = core_cycle;
+    core_cycles(int'(first_run / 2));
+    ahb_write(CONTROL, 32'h1);
+    wait_bist_done(done);
+    second_run = done - started;
+    $display("[%t] BIST with a second start finished within %0d cycles", $realtime, second_run);
+    if (second_run > first_run + first_run / 4) error("a start while BIST runs restarted it");
+    check_bist_result();
+
+    // decode from the memories BIST left behind
+    start_stream(8 * LLR_BEATS);
+    wait_phase_outputs(4, 3000);
+    expect_quiet(QUIET_CYCLES);
+  endtask
+
+  task automatic run_bist_traffic();
+    int cut_at;
+    logic [31:0] kept;
+    logic [31:0] entered;
+    longint done;
+    int earlier;
+    load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
+    load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "lowsnr_cut_dec.hex", counts[CUT_OUTPUTS], "model");
+    label_positions();
+    second_label_base = counts[CUT_POSITION] + 1;
+    power_on();
+
+    // stop the LLR stream inside the cut position
+    cut_at = counts[CUT_POSITION] * LLR_BEATS + counts[CUT_BEAT];
+    start_stream(cut_at);
+    while (llr_next < cut_at) @(posedge clk_core);
+    $display("[%t] LLR stream held at position %0d beat %0d", $realtime, counts[CUT_POSITION], counts[CUT_BEAT]);
+
+    // start BIST with positions in flight
+    ahb_read(POS_IN, entered);
+    stability_check = 1'b0;
+    ahb_write(CONTROL, 32'h1);
+    @(posedge clk_core);
+    watch_llr_blocked = 1'b1;
+    llr_stop = llr_beats;
+    core_cycles(16);
+    watch_llr_blocked = 1'b0;
+    wait_bist_done(done);
+    check_bist_result();
+
+    // the window restarts empty
+    cut_request++;
+    earlier = outputs_total;
+    @(posedge clk_core);
+    stability_check = 1'b1;
+    ahb_read(POS_IN, kept);
+    $display("[%t] BIST done, %0d positions out before it, POS_IN kept at %0d", $realtime, earlier, kept);
+    if (kept < entered) error($sformatf("POS_IN fell from %0d to %0d over BIST", entered, kept));
+    expect_register(POS_OUT, earlier, "POS_OUT after BIST");
+    wait_phase_outputs(second_count, 200 * second_count + 3000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(kept + counts[LOW_POSITIONS] - counts[CUT_POSITION] - 1, earlier + second_count);
+  endtask
+
+  task automatic run_misframe();
+    logic [31:0] dropped;
+    load_stream("misframe_llr.hex", counts[MISFRAME_BEATS]);
+    load_expected("misframe_dec.hex", counts[MISFRAME_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+    // count drops from after the one-beat position
+    start_stream(0);
+    while (preamble_sent < preamble_request) @(posedge clk_core);
+    core_cycles(20);
+    ahb_read(POS_DROPPED, dropped);
+    llr_stop = llr_beats;
+    wait_phase_outputs(first_count, 200 * first_count + 3000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[MISFRAME_POSITIONS] - counts[MISFRAME_DROPPED], first_count);
+    expect_register(POS_DROPPED, dropped + counts[MISFRAME_DROPPED], "POS_DROPPED");
+  endtask
+
+  // watchdog
+  initial begin
+    #20us;
+    fail_now("watchdog expired");
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 9);
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    $display("[%t] run %s", $realtime, test);
+
+    // idle inputs
+    clk_test = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    llr_valid = 1'b0;
+    llr_last = 1'b0;
+    llr_data = '0;
+    dec_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = WORD;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+
+    // bench state
+    errors = 0;
+    stopping = 1'b0;
+    core_cycle = 0;
+    llr_beats = 0;
+    llr_next = 0;
+    llr_stop = 0;
+    preamble_request = 0;
+    preamble_sent = 0;
+    llr_is_preamble = 1'b0;
+    starve = 1'b0;
+    llr_gap = 0;
+    llr_positions_taken = 0;
+    llr_random = 32'h2545_F491;
+    first_count = 0;
+    second_count = 0;
+    second_label_base = 0;
+    compare_kind = "model";
+    phase = 0;
+    phase_outputs = 0;
+    outputs_total = 0;
+    dec_beat = 0;
+    beat_mismatches = 0;
+    positions_failed = 0;
+    cut_request = 0;
+    cut_seen = 0;
+    dec_pending = 1'b0;
+    dec_held = '0;
+    stability_check = 1'b1;
+    monitor_armed = 1'b0;
+    backpressure = 1'b0;
+    dec_hold = 0;
+    dec_taken = 0;
+    dec_random = 32'h9E37_79B9;
+    core_reset_age = 0;
+    core_release_age = 1000;
+    dec_beat_at_reset = 0;
+    llr_next_at_reset = 0;
+    watch_llr_blocked = 1'b0;
+    $readmemh("tests/cases/counts.hex", counts);
+
+    case (test)
+      "workload": run_workload();
+      "starve": begin
+        starve = 1'b1;
+        run_extra_passes();
+      end
+      "backpressure": begin
+        backpressure = 1'b1;
+        run_extra_passes();
+      end
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers": run_registers();
+      "bist": run_bist();
+      "bist_traffic": run_bist_traffic();
+      "misframe": run_misframe();
+      default: fail_now("unknown test");
+    endcase
+
+    if (errors != 0) fail_now($sformatf("%0d errors", errors));
+    if (!stopping) $display("BENCH PASS");
+    stopping = 1'b1;
+    $finish;
+  end
+
+endmodule
