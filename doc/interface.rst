@@ -102,7 +102,12 @@ Streams
 
 Both streams transfer a beat in every ``clk_core`` cycle in which valid and
 ready are both high. The engine holds ``dec_valid``, ``dec_last`` and
-``dec_data`` stable until the beat is taken.
+``dec_data`` stable until the beat is taken. It takes an LLR beat only in a
+cycle with both ``llr_valid`` and ``llr_ready`` high, so ``llr_valid`` may fall
+before its beat is taken.
+
+Channel LLRs must be scaled so that a noiseless symbol gives about +-24
+LSBs (6.0); see the specification's arithmetic.
 
 An LLR position is 88 beats. Beat b carries the LLRs of bits 16b to 16b+15,
 bit n in ``llr_data[6(n-16b)+5 : 6(n-16b)]``. Bit n belongs to column n/64 and
@@ -119,7 +124,14 @@ entered. Empty positions leave nothing.
 At full rate the engine takes one position every 116 ``clk_core`` cycles. It
 lowers ``llr_ready`` while both ingress buffers are full, and the window
 stops shifting while both decision buffers are full, so ``dec_ready`` low
-never loses a position.
+never loses a position. An empty position queued after a discard or a drop
+takes one of the two ingress buffers, so ``llr_ready`` can fall while only
+one buffer holds LLRs. A position leaves only when later positions push it
+out, so a stream must be followed by four more positions to flush it.
+
+After every core reset, power-on included, and after every BIST run, the
+ingress discards beats up to and including the next ``llr_last`` and queues
+one empty position. A discard is not counted in ``POS_DROPPED``.
 
 Registers
 ---------
@@ -127,10 +139,16 @@ Registers
 The registers are 32-bit words at byte addresses. An access with
 ``ahb_hsize`` other than a word, or to an address not listed, gets a
 two-cycle ERROR response. Writes to read-only registers are ignored.
-Registers marked core are read and written through a handshake into the
-``clk_core`` domain and add wait states; while the core domain is in reset
-they answer ERROR, including an access already waiting when the reset
-asserts.
+Registers marked core are read and written through a four-phase
+request and acknowledge handshake into the ``clk_core`` domain and add wait
+states. While the core domain is in reset they answer ERROR, including an
+access already waiting when the reset asserts. Because the fabric side sees
+the core reset two to three cycles late, an access to a core register that
+arrives while the fabric side still sees the core in reset waits up to four
+``clk_fabric`` cycles before it answers ERROR, so that an access in the first
+cycle after ``rst_core_n`` rises is served. ``ahb_hreadyout`` is low while
+the fabric domain is in reset, so an early transfer waits rather than being
+lost.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +206,7 @@ asserts.
      - RO
      - core
      - 0
-     - decode phases run
+     - decode phases run, with or without valid positions
    * - 0x020
      - ``BIST_FAIL0``
      - RO
@@ -232,7 +250,7 @@ Where requests meet
    * - First cycle after a core reset ends
      - ``llr_ready`` may be high; ``dec_valid`` is low; core registers answer normally
    * - BIST started while positions are in flight
-     - ``llr_ready`` falls at once, the current phase completes, and every position in the window and in the buffers is lost as at a core reset, including the discard up to the next ``llr_last``; ``POS_*`` are kept
+     - ``llr_ready`` falls at once and stays low until BIST ends, a ``dec_`` position in progress is cut off without ``dec_last``, the current phase completes (one more phase when the request arrives after the next strobe), and every position in the window and in the buffers is lost as at a core reset, including the discard up to the next ``llr_last``; ``POS_*`` are kept; the first decode phase starts 4 cycles after BIST ends
    * - BIST started while it runs
      - ignored
    * - ``CONTROL`` bit 1 together with a counting event
@@ -349,6 +367,7 @@ Link tag
      - rotation bits 2:0
      - row
 
-A receiver checks by assertion that each message and beat arrives in its
-scheduled cycle with the expected kind and row, which holds the four
-partitions and the chain's ends in lockstep.
+Every valid is high in each scheduled beat or message cycle and low in all
+other cycles. A receiver checks by assertion that each message and beat
+arrives in its scheduled cycle with the expected kind and row, which holds
+the four partitions and the chain's ends in lockstep.

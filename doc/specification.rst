@@ -120,6 +120,13 @@ A positive LLR favours bit 0. ``sat6`` and ``sat8`` clip symmetrically to
    otherwise, negated when ``s(e)`` is 1.
 5. ``P'(e) = sat8(v2c(e) + c2v_new(e))`` replaces the posterior.
 
+Because v2c is clipped to 6 bits before the add, a posterior cannot keep
+more than 31 + 26 LSBs of belief through an update, and channel LLRs near
+full scale lose information and can flip bits on a clean channel. The
+demapper must therefore scale LLRs so that a noiseless symbol maps to about
++-24 LSBs (6.0); the bench's cases use that scale. A wider v2c would need
+more ``v2c_fifo`` macros than the plan has.
+
 The record of a check is 20 bits: ``m1`` in bits 4:0, ``m2`` in 9:5, ``idx``
 in 12:10 and ``s(e)`` in bit 13 + e. ``c2v_old`` of the next pass is formed
 from the record as in step 4. A new position starts with zero records and
@@ -156,7 +163,11 @@ injector in ``llr_ingress`` acts as an empty row owner for ``u_part0``.
 that it discards after a reset and for each position that it drops because
 ``llr_last`` was not on beat 88. The next valid position therefore lands
 beside an unknown predecessor instead of being coupled to the wrong
-position. ``decision_egress`` sends no decisions for an empty position.
+position. ``decision_egress`` sends no decisions for an empty position. It keeps the
+departed position's state columns and writes back their updates from
+``u_part3``'s coupled rows, exactly as a column owner does. A position
+leaves only when the next one enters, so the last four positions of a
+stream stay in the window until more input arrives.
 
 The model's view of the window is sequential: for each pass and for each
 row k from 0 to 5, row k of every valid position in the window is updated
