@@ -5,8 +5,9 @@ The architecture plan was reviewed by readers who had no part in it, each
 working concrete cases through the plan. Every finding below was checked
 against the plan and the kit files and changed the plan or the
 specification as stated. Rows 1 to 12 come from the first review, rows 13 to
-17 from a second reading of the plan, and rows 18 to 20 from the derivation
-of the specification's slot timing. The last column gives the test or run
+17 from a second reading of the plan, rows 18 to 20 from the derivation
+of the specification's slot timing, and rows 21 and 22 from the model and
+the partition's first simulations. The last column gives the test or run
 that covers the row and its result so far.
 
 .. list-table::
@@ -118,3 +119,13 @@ that covers the row and its result so far.
      - moderate
      - Adjacent rows share no transmitted column, and a column shared two rows apart is added no later than it is read; ``model/ldpc_code.py`` checks both rules.
      - Table check: passes. Workload run compared with the model: not run yet.
+   * - 21
+     - The plan rebuilds the posterior from the 6-bit v2c, P' = sat8(sat6(P - c2v_old) + c2v_new), so belief above 31 LSBs is lost at every update. In the model, noiseless input at +-31 LSBs flipped 66 bits in 1 of 20 positions, and true LLRs at 12 dB flipped 640 bits in 10 of 60.
+     - serious
+     - The interface requires the demapper to scale a noiseless symbol to about +-24 LSBs, at which the model decodes every position of a clean channel. A wider v2c was rejected because it needs more ``v2c_fifo`` macros than the plan's 68.
+     - The model's self-test decodes noiseless input at the specified scale; every bench case uses that scale. The runs at +-28 and +-31 were made once with the model and are not kept as tests.
+   * - 22
+     - When an empty row owner makes the column owner suppress its coupled write, the column keeps its old contents but the rotation table already holds the new shift, so the next read rotates the column wrongly.
+     - serious
+     - The column owner restores the rotation saved at the read and cancels the pending bypass when the c2v_old tag shows an empty row owner.
+     - Every bench run, since ``u_part0``'s west neighbour is always empty. Passes.
