@@ -42,3 +42,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout database after placement"
+
+# Port budgets beyond the streams' and the AHB port's. Every pin has the
+# BUFx4 driver and the 4 fF load of the limits. In func the scan ports take
+# the streams' budgets, except scan_out, which leaves from a falling edge.
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.222]
+load_ff = 4
+
+# In the test modes the tester drives and strobes every pin against
+# clk_test, with a quarter of the test cycle outside.
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clock-domain crossings in func. In the test modes every register runs on
+# clk_test, and the reset pins bypass their synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into both clock domains by two flip-flops in reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every reset against clk_test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs/request_q*", "u_ahb_regs/acknowledge_q*"]
+reason = "register handshake: request from clk_fabric to clk_core and acknowledge back, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs/index_q*", "u_ahb_regs/write_q*", "u_ahb_regs/wdata_q*", "u_ahb_regs/core_rdata_q*"]
+reason = "address, direction and write data are held while the request is high, and the read data while the acknowledge is high"
+
+# scan lockup latches between the levels' phases
+[[allow]]
+what = "latch"
+names = ["u_test_clock_unit/g_lockup*"]
+reason = "lockup latches hold each chain's bit across the phase step between two levels in shift"

@@ -14,6 +14,11 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# the engine's decision buffers, needed where the partition is tested in place
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_part.func.sdc"]
@@ -31,3 +36,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout database after placement"
+
+# Port budgets of the partition, as shares of its clock's period in every
+# mode. The links split one cycle between the sending and the receiving
+# partition, and the other ports are registered at the boundary.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "west_*"
+input_pct = [0, 34]
+output_pct = [0, 72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 7
+
+[[timing.port]]
+name = "east_*"
+input_pct = [0, 34]
+output_pct = [0, 72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 7
+
+[[timing.port]]
+name = "ctl_*"
+input_pct = [0, 63]
+output_pct = [0, 63]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 7
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0, 63]
+output_pct = [0, 63]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 7
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 63]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 63]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 75]
+load_ff = 7
