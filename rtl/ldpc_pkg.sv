@@ -31,7 +31,7 @@ package ldpc_pkg;
   localparam int DEC_BEATS = 44;
 
   // test
-  localparam int SCAN_CHAINS = 40;
+  localparam int SCAN_CHAINS = 64;
   localparam int PART_MACROS = 16;
   localparam int ALL_MACROS = 68;
 

@@ -1,0 +1,153 @@
+# Shared setup of the flow stages
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file normalize [info script]]]
+
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source $flow_dir/settings.tcl
+}
+
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build/reports
+
+proc setting {name} {
+  return [set ::${::level}::$name]
+}
+
+# Memories of each level, and the partition's own views at the engine
+set macro_masters(ldpc_part) {fakeregfile_64x64 fakeram7_64x256}
+set macro_masters(ldpc_engine) {fakeram7_64x256 fakeram7_64x28}
+set corner_role {SS slow TT typical FF fast}
+
+proc read_lefs {} {
+  global platform level macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters($level) {
+    read_lef $platform/lef/$macro.lef
+  }
+  if {$level eq "ldpc_engine"} {
+    read_lef $::env(PART_VIEWS)/ldpc_part.lef
+  }
+}
+
+proc read_libraries {corner} {
+  global platform level macro_masters corner_role
+  source $platform/liberty_suppressions.tcl
+  # the platform's releases of each group
+  foreach vt {LVT RVT SLVT} {
+    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  foreach macro $macro_masters($level) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  if {$level eq "ldpc_engine"} {
+    set view $::env(PART_VIEWS)/ldpc_part_[dict get $corner_role $corner].lib
+    if {[file exists $view]} {
+      read_liberty $view
+    } else {
+      puts "Warning: no partition view $view, paths through the partitions are not timed"
+    }
+  }
+}
+
+proc load_stage {odb {corner SS}} {
+  global platform
+  puts "Loading $odb at $corner"
+  read_libraries $corner
+  read_db $odb
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+  set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  puts "Saved $build/$name.odb"
+}
+
+# Scan twin of a flip-flop master, or nothing for other cells
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge size vt]} {
+    return SDF${edge}x${size}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc block_um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc um_block {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}]
+}
+
+# Partition origins in the engine, west to east. They sit on the site and M5
+# grids, so the south pins meet the engine's tracks, and on the M4, M6 and row
+# grids, so the link pins do. Channels round down to stay within their width.
+proc partition_origins {part_width} {
+  set step 0.432
+  set south [expr {round([setting south_strip] / 8.64) * 8.64}]
+  set x [expr {ceil([setting west_column] / $step) * $step}]
+  set origins {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend origins [list [format %.3f $x] [format %.3f $south]]
+    set channel [expr {$index == 1 ? [setting keepout_channel] : [setting channel]}]
+    set x [expr {floor(($x + $part_width + $channel) / $step + 1e-6) * $step}]
+  }
+  return $origins
+}
+
+# Cell, macro and utilization figures of the block
+proc report_area {tag} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[block_um [$core dx]] * [block_um [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "FIGURE %s cells %d cell_area_um2 %.0f macro_area_um2 %.0f core_um %.3f x %.3f utilization_pct %.1f" \
+    $tag $cells $cell_area $macro_area [block_um [$core dx]] [block_um [$core dy]] $utilization]
+}
+
+# Setup figures at the loaded corner
+proc report_setup {tag} {
+  global build
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  puts [format "FIGURE %s wns_ps %.1f tns_ps %.1f" $tag $wns $tns]
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+    > $build/reports/$tag.setup.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build/reports/$tag.electrical.rpt
+}

@@ -1,0 +1,66 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/3_1_scan.odb
+set block [ord::get_db_block]
+
+# same cell choices as synthesis, with the scan flops free to be sized
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+unset_dont_use {SDFH*}
+set_global_routing_layer_adjustment [setting min_routing_layer]-[setting max_routing_layer] 0.25
+
+# place
+set options [list -density [setting place_density]]
+if {[setting timing_driven]} {
+  lappend options -timing_driven
+}
+if {[setting routability_driven]} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+# split the tie cells and repair slew, load and fanout
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+estimate_parasitics -placement
+repair_design
+
+# legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# every endpoint constrained, every supply pin on the grid
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+  > $build/reports/place.check_setup.rpt
+if {[file size $build/reports/place.check_setup.rpt] > 0} {
+  puts [read [open $build/reports/place.check_setup.rpt]]
+  error "Constraints leave endpoints unchecked, see $build/reports/place.check_setup.rpt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The flow SDC's derates are set here again, so the report is at 5% OCV
+# whatever the SDC holds.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+report_setup place
+
+# scan flops and clock gates in the timed netlist
+set scan_flops 0
+set clock_gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name]} {
+    incr scan_flops
+  } elseif {[string match ICG* $name]} {
+    incr clock_gates
+  }
+}
+puts "FIGURE place scan_flops $scan_flops clock_gates $clock_gates"
+
+report_area place
+save_stage 3_2_place

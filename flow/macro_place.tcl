@@ -1,0 +1,147 @@
+# Macro placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/2_1_floorplan.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [block_um [$die xMax]]
+set die_height [block_um [$die yMax]]
+
+# Macros sit on the row grid, and on the M4 track grid so that their pins
+# line up with the tracks.
+set x_step 0.108
+set y_step 2.16
+
+proc place_at {inst x y orientation {steps ""}} {
+  if {$steps eq ""} {
+    set steps [list $::x_step $::y_step]
+  }
+  lassign $steps x_step y_step
+  $inst setOrient $orientation
+  $inst setLocation [um_block [snap [expr {$x + 0.001}] $x_step]] [um_block [snap [expr {$y + 0.001}] $y_step]]
+  $inst setPlacementStatus FIRM
+  puts [format "Placed %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [block_um [lindex [$inst getLocation] 0]] [block_um [lindex [$inst getLocation] 1]] $orientation]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [sort_by_name $found]
+}
+
+proc sort_by_name {instances} {
+  set by_name [dict create]
+  foreach inst $instances {
+    dict set by_name [$inst getName] $inst
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend sorted [dict get $by_name $name]
+  }
+  return $sorted
+}
+
+# Split each memory group (same path apart from indices) into a west and an
+# east half, in index order.
+proc split_by_group {instances} {
+  set groups [dict create]
+  foreach inst $instances {
+    dict lappend groups [regsub -all {[0-9]+} [$inst getName] {}] $inst
+  }
+  set west {}
+  set east {}
+  dict for {key members} $groups {
+    set members [sort_by_name $members]
+    set half [expr {([llength $members] + 1) / 2}]
+    lappend west {*}[lrange $members 0 [expr {$half - 1}]]
+    lappend east {*}[lrange $members $half end]
+  }
+  return [list $west $east]
+}
+
+if {$level eq "ldpc_part"} {
+  set halo [setting macro_halo]
+  set strip [setting link_strip]
+  set gap [setting macro_gap]
+
+  # check memories in the south corners, pin edges facing the lanes
+  lassign [split_by_group [instances_of fakeram7_64x256]] check_west check_east
+  set check_master [[lindex $check_west 0] getMaster]
+  set check_width [block_um [$check_master getWidth]]
+  set check_height [block_um [$check_master getHeight]]
+  place_at [lindex $check_west 0] $strip 0 MY
+  place_at [lindex $check_east 0] [expr {$die_width - $strip - $check_width}] 0 R0
+
+  # register files in columns above the check memories
+  lassign [split_by_group [instances_of fakeregfile_64x64]] file_west file_east
+  set file_master [[lindex $file_west 0] getMaster]
+  set file_width [block_um [$file_master getWidth]]
+  set file_height [block_um [$file_master getHeight]]
+  set columns [expr {int(($check_width + $gap) / ($file_width + $gap))}]
+  set rows [expr {int(ceil(double([llength $file_west]) / $columns))}]
+  set base [expr {$check_height + 2 * $halo + $gap}]
+  set row_pitch [expr {ceil(($file_height + $gap) / $y_step) * $y_step}]
+  set column_pitch [expr {ceil(($file_width + $gap) / $x_step) * $x_step}]
+  if {$base + $rows * $row_pitch > $die_height} {
+    error "Register file columns of $rows do not fit in a height of $die_height"
+  }
+  set index 0
+  foreach inst $file_west {
+    set column [expr {$index / $rows}]
+    set row [expr {$index % $rows}]
+    set x [expr {$strip + $column * $column_pitch}]
+    place_at $inst $x [expr {$base + $row * $row_pitch}] MY
+    incr index
+  }
+  set index 0
+  foreach inst $file_east {
+    set column [expr {$index / $rows}]
+    set row [expr {$index % $rows}]
+    set x [expr {$die_width - $strip - $file_width - $column * $column_pitch}]
+    place_at $inst $x [expr {$base + $row * $row_pitch}] R0
+    incr index
+  }
+} else {
+  set halo [setting macro_halo]
+
+  # partitions west to east, the wide channel around the keep-out
+  set parts [instances_of ldpc_part]
+  set part_width [block_um [[[lindex $parts 0] getMaster] getWidth]]
+  foreach inst $parts origin [partition_origins $part_width] {
+    lassign $origin x south
+    place_at $inst $x $south R0 {0.432 8.64}
+  }
+
+  # input buffer memories in the west column, pin edges facing the partitions
+  set buffers [instances_of fakeram7_64x256]
+  set buffer_height [block_um [[[lindex $buffers 0] getMaster] getHeight]]
+  set y [expr {$south + 2 * $halo}]
+  foreach inst $buffers {
+    place_at $inst [expr {2 * $halo}] $y MY
+    set y [expr {$y + $buffer_height + 2 * $halo}]
+  }
+
+  # decision memories in the east column, pin edges facing the partitions
+  set decisions [instances_of fakeram7_64x28]
+  set decision_master [[lindex $decisions 0] getMaster]
+  set decision_width [block_um [$decision_master getWidth]]
+  set decision_height [block_um [$decision_master getHeight]]
+  set y [expr {$south + 2 * $halo}]
+  foreach inst $decisions {
+    place_at $inst [expr {$die_width - [setting east_column] + 2 * $halo + 1.0}] $y R0
+    set y [expr {$y + $decision_height + 2 * $halo}]
+  }
+}
+
+# cut the rows around the macros and add taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x [setting macro_halo] -halo_width_y [setting macro_halo]
+
+report_area macros
+save_stage 2_2_macros

@@ -1,0 +1,87 @@
+# Flow settings of both levels
+
+namespace eval ldpc_part {
+  # floorplan
+  variable utilization 0.53
+  variable utilization_tolerance 0.02
+  variable repair_allowance 0.03
+  variable aspect_ratio 1.3
+  variable aspect_tolerance 0.1
+  variable width_step 1.728
+  variable height_step 8.64
+  variable core_margin 0.54
+
+  # macros
+  variable macro_orientations {R0 MY}
+  variable macro_halo 1.08
+  variable link_strip 6.912
+  variable macro_gap 1.728
+
+  # pins
+  variable link_layers {M4 M6}
+  variable service_layer M5
+  variable link_ceiling 125.0
+  variable link_pitch 0.192
+  variable service_pitch 0.288
+
+  # power grid
+  variable pin_layer M6
+  variable macro_strap_layers {M5 M6}
+
+  # routing
+  variable min_routing_layer M2
+  variable max_routing_layer M6
+
+  # scan
+  variable max_chain_flops 1000
+  variable chain_balance 0.05
+
+  # placement
+  variable place_density 0.62
+  variable timing_driven 1
+  variable routability_driven 0
+}
+
+namespace eval ldpc_engine {
+  # floorplan
+  variable west_column 45.0
+  variable east_column 25.0
+  variable south_strip 35.0
+  variable north_margin 10.0
+  variable channel 12.0
+  variable keepout_channel 33.0
+  variable keepout_size 25.0
+  variable keepout_height 130.0
+  variable keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+  variable bus_depth 50.0
+  variable width_step 1.728
+  variable height_step 8.64
+  variable core_margin 0.54
+
+  # macros
+  variable macro_orientations {R0 MY}
+  variable macro_halo 1.08
+
+  # pins
+  variable link_layers {M4 M6}
+  variable service_layers {M5 M7}
+  variable pin_pitch 0.384
+
+  # power grid
+  variable grid_layers {M7 M8 M9}
+  variable bump_pitch 50.0
+  variable bump_size 16.0
+
+  # routing
+  variable min_routing_layer M2
+  variable max_routing_layer M7
+
+  # scan
+  variable max_chain_flops 1000
+  variable chain_balance 0.05
+
+  # placement
+  variable place_density 0.55
+  variable timing_driven 1
+  variable routability_driven 0
+}
