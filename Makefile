@@ -1,0 +1,69 @@
+# Cinnamony-LDPC build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+export TMPDIR ?= /tmp
+
+.PHONY: all test code sched cases bench-engine bench-part model-selftest generated xcheck checks-fail signoff-function-engine signoff-function-part early-part early-engine
+
+all: test
+
+# check the code tables
+code:
+	$(PYTHON) model/ldpc_code.py
+
+# regenerate the schedule package and the bench cases
+sched:
+	$(PYTHON) scripts/gen_sched_pkg.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# sign-off groups run on every landing
+bench-engine:
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench --out build/signoff_ci/ldpc_engine
+
+bench-part:
+	signoff run signoff/ldpc_part.toml --only lock,design,bench --out build/signoff_ci/ldpc_part
+
+include flow/flow.mk
+
+# own checks
+model-selftest:
+	$(PYTHON) model/ldpc_model.py
+
+generated: code
+	@echo "generated: regenerating the schedule package and the bench cases"
+	$(PYTHON) scripts/gen_sched_pkg.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code -- rtl/ldpc_sched_pkg.sv tests/cases
+
+xcheck:
+	scripts/run_xcheck.sh
+
+# each own check must fail on its bad input
+checks-fail:
+	@echo "checks-fail: four-state check without reset"
+	! scripts/run_xcheck.sh +no_reset > build/xcheck_bad.log 2>&1
+	@echo "checks-fail: Vt mix over the SLVT limit"
+	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_over.v
+	@echo "checks-fail: all bad inputs rejected"
+
+# sign-off groups of every landing
+SIGNOFF_J ?= $(THREADS)
+
+signoff-function-engine:
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff_ci/ldpc_engine
+
+signoff-function-part:
+	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff_ci/ldpc_part
+
+early-part: part-place
+	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --early build/ldpc_part/3_2_place.odb --out build/signoff_ci/ldpc_part_early
+
+early-engine: engine-synth
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --early build/ldpc_engine/synth/1_synth.v --out build/signoff_ci/ldpc_engine_early
+
+test: code model-selftest generated xcheck checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine
+	@echo "test: every step passed"

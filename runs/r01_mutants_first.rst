@@ -1,0 +1,53 @@
+Mutants on the first passing bench
+==================================
+
+The first run of the mutant check on both levels, on the RTL of commit
+6aa16f7 and the bench of the same commit, with ``-j 3``:
+
+.. code-block:: text
+
+   ldpc_engine  FAIL  mutants  all: 66.667 % (at least 85), 20 of 30 caught
+                               control: passed
+   ldpc_part    FAIL  mutants  all: 76.667 % (at least 85), 23 of 30 caught
+                               control: passed
+
+The engine run took 1,230 s and the partition run 426 s.
+
+Cause
+-----
+
+Of the 17 survivors in the two draws over all modules, 11 sit in the
+datapath: a single bit of one lane's check-node compare, of a record
+register, of the shift stream or of the egress's saturation. The decoder
+corrects such a small disturbance, so at an SNR where most positions decode
+the decisions do not change. Four sit in logic that only the test modes use
+(the clock muxes, the delay line and the test-mode reset path), which a
+functional bench never selects. One is the clear of the sticky BIST fail
+bits, which no run sees set because every macro model is good, and one is a
+clock gate's test enable.
+
+Fix
+---
+
+The bench gets runs that make these observable instead of changing the
+design: a long run at low SNR where many positions fail to decode and every
+message matters, a functional run in capture mode on ``clk_test``, a BIST run
+with a stuck bit in the macro models (set from a bench package), and a
+fabric reset during a core register write. The result is recorded in the
+run that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``ldpc_engine``
+     - all
+     - 20 of 30
+     - see r02
+   * - ``ldpc_part``
+     - all
+     - 23 of 30
+     - see r02

@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+p01,2026-12-20,7edbfa1,ldpc_part,global_place,-0.118,-3.5,,not routed,,10880,83661,stand-in SDC; routability estimate 28% of tiles over
+p02,2026-12-20,90db12d,ldpc_part,global_place,-0.305,-49.4,,not routed,,11302,88156,real func SDC; unregistered ctl strobes and link pins worst
+p03,2026-12-20,f2aa0e4,ldpc_part,global_place,-1.510,-5900,,not routed,,11876,90356,scan_en buffered as a chain of 38 BUFx16
+e01,2026-12-20,f2aa0e4,ldpc_engine,global_place,,,,,,,,stopped in detailed placement after 48619 repair buffers
