@@ -45,7 +45,7 @@
     },
     {
       "port": "clk_test",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -64,6 +64,7 @@
   "bench": {
     "top": "ldpc_engine_tb",
     "files": [
+      "tb/memory_fault_pkg.sv",
       "tb/ldpc_engine_tb.sv"
     ],
     "inc": [],
@@ -80,7 +81,9 @@
       "+test=registers",
       "+test=bist",
       "+test=bist_traffic",
-      "+test=misframe"
+      "+test=misframe",
+      "+test=noisy",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,7 @@
       "rtl/ahb_regs.sv",
       "rtl/mbist_ctrl.sv",
       "rtl/ldpc_engine.sv",
+      "tb/memory_fault_pkg.sv",
       "tb/ldpc_engine_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,9 @@
       "+test=registers",
       "+test=bist",
       "+test=bist_traffic",
-      "+test=misframe"
+      "+test=misframe",
+      "+test=noisy",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

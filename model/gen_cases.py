@@ -17,6 +17,14 @@ LOW_SNR_DB = 6.0
 LOW_SEED = 101
 LOW_POSITIONS = 36
 
+# Noisy stream for exact comparison, at a point where most positions fail
+# to decode. A failing decode passes a small error in any message on to the
+# decisions, where a converging one corrects it.
+NOISY_SNR_DB = 4.25
+NOISY_SEED = 303
+NOISY_POSITIONS = 250
+NOISY_FAILED_SHARE = 0.75
+
 # position and beat at which the bench cuts the low-SNR stream
 CUT_POSITION = 12
 CUT_BEAT = 44
@@ -117,6 +125,25 @@ def low_snr_cases(counts):
     return codewords, llrs
 
 
+def noisy_cases(counts):
+    print(f"noisy stream: {NOISY_POSITIONS} positions at Eb/N0 {NOISY_SNR_DB} dB")
+    codewords, llrs = make_stream(NOISY_POSITIONS, NOISY_SNR_DB, NOISY_SEED)
+    departed = model.decode_stream(llrs)
+
+    # check that most positions fail to decode
+    residual, failed = count_errors(departed, codewords)
+    print(f"  after decoding {residual} errors in {failed} of {len(departed)} positions")
+    require(failed >= NOISY_FAILED_SHARE * len(departed), "noisy point decodes too many positions")
+
+    words = []
+    for llr in llrs:
+        words += llr_words(llr)
+    write_hex("noisy_llr.hex", words, 25)
+    write_hex("noisy_dec.hex", decision_words(departed), 8)
+    counts["noisy positions"] = NOISY_POSITIONS
+    counts["noisy outputs"] = len(departed)
+
+
 def misframe_cases(counts, llrs):
     print(f"misframed stream: {MISFRAME_POSITIONS} positions, llr_last moved in {len(MISFRAMES)}")
     words = []
@@ -171,6 +198,7 @@ def main():
     _, llrs = low_snr_cases(counts)
     misframe_cases(counts, llrs)
     high_snr_cases(counts)
+    noisy_cases(counts)
     write_hex("counts.hex", list(counts.values()), 8, list(counts.keys()))
     print("cases written")
 

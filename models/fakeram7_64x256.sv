@@ -1,5 +1,9 @@
 // Single-port memory model, fakeram7_64x256 pins
 
+// Include the bench's fault settings here, because the macro models are
+// compiled ahead of the bench files.
+`include "tb/memory_fault_pkg.sv"
+
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -17,7 +21,7 @@ module fakeram7_64x256 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin
-        rd_out <= memory[addr_in];
+        rd_out <= (memory[addr_in] | memory_fault_pkg::ram256_stuck_one) & ~memory_fault_pkg::ram256_stuck_zero;
       end
     end
   end

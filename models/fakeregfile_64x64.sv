@@ -1,5 +1,9 @@
 // Register file model, fakeregfile_64x64 pins
 
+// Include the bench's fault settings here, because the macro models are
+// compiled ahead of the bench files.
+`include "tb/memory_fault_pkg.sv"
+
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0]  raddr_in,
@@ -21,10 +25,10 @@ module fakeregfile_64x64 (
     end
   end
 
-  // read the stored word
+  // read the stored word through the bench's fault setting
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= (memory[raddr_in] | memory_fault_pkg::regfile_stuck_one) & ~memory_fault_pkg::regfile_stuck_zero;
     end
   end
 

@@ -6,9 +6,11 @@ module ldpc_engine_tb;
 
   import ldpc_pkg::*;
 
-  localparam int MAX_BEATS = 4096;
-  localparam int MAX_WORDS = 2048;
-  localparam int MAX_POSITIONS = 64;
+  localparam int MAX_POSITIONS = 256;
+  localparam int MAX_BEATS = MAX_POSITIONS * LLR_BEATS;
+  localparam int MAX_WORDS = MAX_POSITIONS * DEC_BEATS;
+  localparam int WINDOW = 4;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int AHB_TIMEOUT = 400;
   localparam int QUIET_CYCLES = 700;
   localparam int CYCLE_GOAL = 120;
@@ -23,6 +25,7 @@ module ldpc_engine_tb;
   localparam int NO_RESET = 0;
   localparam int CORE_RESET = 1;
   localparam int FABRIC_RESET = 2;
+  localparam int FABRIC_RESET_FIRST = 3;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -50,10 +53,22 @@ module ldpc_engine_tb;
   localparam int MISFRAME_POSITIONS = 8;
   localparam int HIGH_POSITIONS = 9;
   localparam int HIGH_OUTPUTS = 10;
+  localparam int NOISY_POSITIONS = 11;
+  localparam int NOISY_OUTPUTS = 12;
+
+  // noisy positions decoded in capture mode
+  localparam int CAPTURE_POSITIONS = 12;
+
+  // macro masks of BIST_FAIL0 to BIST_FAIL2
+  localparam logic [ALL_MACROS-1:0] REGFILE_MACROS = {4'b0000, {4{16'h3FFF}}};
+  localparam logic [ALL_MACROS-1:0] RAM256_MACROS = {4'b0011, {4{16'hC000}}};
+  localparam logic [ALL_MACROS-1:0] RAM28_MACROS = {4'b1100, {4{16'h0000}}};
 
   logic clk_core;
   logic clk_fabric;
   logic clk_test;
+  logic core_tick;
+  logic fabric_tick;
   logic rst_core_n;
   logic rst_fabric_n;
   logic llr_valid;
@@ -176,6 +191,11 @@ module ldpc_engine_tb;
   bit watch_llr_blocked;
 
   // clocks
+  function automatic bit capture_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "capture";
+  endfunction
+
   initial begin
     real period_ns;
     real core_half_ns;
@@ -183,15 +203,28 @@ module ldpc_engine_tb;
 
     // keep core edges on even picoseconds, fabric edges on odd ones, so they never meet
     core_half_ns = 2.0 * $rtoi(period_ns * 250.0 + 0.5) / 1000.0;
-    clk_core = 1'b0;
-    forever #(core_half_ns) clk_core = ~clk_core;
+
+    // Hold the functional clocks high in capture, so that a clock mux left on
+    // them gives its level no edge at all.
+    clk_core = capture_run();
+    if (!capture_run()) forever #(core_half_ns) clk_core = ~clk_core;
   end
 
   initial begin
-    clk_fabric = 1'b0;
+    clk_fabric = capture_run();
     #0.371;
-    forever #1.25 clk_fabric = ~clk_fabric;
+    if (!capture_run()) forever #1.25 clk_fabric = ~clk_fabric;
   end
+
+  initial begin
+    clk_test = 1'b0;
+    #1.117;
+    if (capture_run()) forever #2.5 clk_test = ~clk_test;
+  end
+
+  // the bench samples on whichever clock the engine selects
+  assign core_tick = test_mode ? clk_test : clk_core;
+  assign fabric_tick = test_mode ? clk_test : clk_fabric;
 
   // stop and report
   task automatic fail_now(input string reason);
@@ -216,12 +249,12 @@ module ldpc_engine_tb;
     return value;
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(posedge core_tick) begin
     core_cycle <= core_cycle + 1;
   end
 
   // LLR driver
-  always @(posedge clk_core) begin : llr_driver
+  always @(posedge core_tick) begin : llr_driver
     int next;
     int sent;
     int gap;
@@ -276,7 +309,7 @@ module ldpc_engine_tb;
   end
 
   // decision back-pressure
-  always @(posedge clk_core) begin : dec_ready_driver
+  always @(posedge core_tick) begin : dec_ready_driver
     logic [31:0] random;
     random = xorshift(dec_random);
     if (!backpressure) begin
@@ -295,7 +328,7 @@ module ldpc_engine_tb;
   end
 
   // decision monitor
-  always @(posedge clk_core) begin
+  always @(posedge core_tick) begin
     if (monitor_armed) check_decision_beat();
   end
 
@@ -374,7 +407,7 @@ module ldpc_engine_tb;
   endtask
 
   // ports while the core is in reset and just after
-  always @(posedge clk_core) begin : reset_watch
+  always @(posedge core_tick) begin : reset_watch
     if (!rst_core_n) begin
       if (core_reset_age == 0) begin
         dec_beat_at_reset = dec_beat;
@@ -409,7 +442,7 @@ module ldpc_engine_tb;
     ahb_hsize <= size;
     cycles = 0;
     do begin
-      @(posedge clk_fabric);
+      @(posedge fabric_tick);
       cycles++;
       if (cycles > AHB_TIMEOUT) fail_now($sformatf("AHB address phase at %03h never taken", address));
     end while (!ahb_hreadyout);
@@ -419,9 +452,20 @@ module ldpc_engine_tb;
     ahb_htrans <= IDLE;
     ahb_hwdata <= wdata;
     error_first = 1'b0;
+
+    // A reset here falls in the first cycle of a core access's wait, before
+    // its request has left the fabric side.
+    if (reset_in_wait == FABRIC_RESET_FIRST) begin
+      #0.3 rst_fabric_n = 1'b0;
+      $display("[%t] fabric reset asserted as the access to %03h began its wait", $realtime, address);
+      rdata = 'x;
+      response = ABANDONED;
+      return;
+    end
+
     cycles = 0;
     forever begin
-      @(posedge clk_fabric);
+      @(posedge fabric_tick);
       if (ahb_hreadyout) break;
       cycles++;
       if (ahb_hresp) begin
@@ -484,20 +528,32 @@ module ldpc_engine_tb;
     end
   endtask
 
+  task automatic reset_fabric_in_wait(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                      input int when);
+    int response;
+    logic [31:0] unused;
+    ahb_transfer(write, address, wdata, WORD, when, unused, response);
+    if (response != ABANDONED) fail_now("fabric reset not asserted in a wait state");
+    fabric_cycles(8);
+    @(negedge fabric_tick);
+    rst_fabric_n = 1'b1;
+    $display("[%t] fabric reset released", $realtime);
+  endtask
+
   // waits
   task automatic core_cycles(input int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_tick);
   endtask
 
   task automatic fabric_cycles(input int count);
-    repeat (count) @(posedge clk_fabric);
+    repeat (count) @(posedge fabric_tick);
   endtask
 
   task automatic wait_phase_outputs(input int count, input int limit);
     int cycles;
     cycles = 0;
     while (phase_outputs < count) begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       cycles++;
       if (cycles > limit) begin
         fail_now($sformatf("%0d of %0d positions left in phase %0d after %0d cycles", phase_outputs,
@@ -508,7 +564,7 @@ module ldpc_engine_tb;
 
   task automatic expect_quiet(input int cycles);
     repeat (cycles) begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       if (dec_valid) fail_now("dec_valid high with no position left to decode");
     end
   endtask
@@ -558,9 +614,9 @@ module ldpc_engine_tb;
     rst_fabric_n = 1'b0;
     fabric_cycles(12);
     monitor_armed = 1'b1;
-    @(negedge clk_fabric);
+    @(negedge fabric_tick);
     rst_fabric_n = 1'b1;
-    @(negedge clk_core);
+    @(negedge core_tick);
     rst_core_n = 1'b1;
     core_cycles(8);
     $display("[%t] out of reset", $realtime);
@@ -584,11 +640,18 @@ module ldpc_engine_tb;
     if (slots < positions_in) error($sformatf("SLOTS %0d below POS_IN %0d", slots, positions_in));
   endtask
 
-  task automatic check_bist_result();
-    expect_register(STATUS, 32'h2, "STATUS after BIST");
-    expect_register(BIST_FAIL0, '0, "BIST_FAIL0");
-    expect_register(BIST_FAIL1, '0, "BIST_FAIL1");
-    expect_register(BIST_FAIL2, '0, "BIST_FAIL2");
+  task automatic check_bist_result(input logic [ALL_MACROS-1:0] failing = '0);
+    expect_register(STATUS, failing == '0 ? 32'h2 : 32'h6, "STATUS after BIST");
+    expect_register(BIST_FAIL0, failing[31:0], "BIST_FAIL0");
+    expect_register(BIST_FAIL1, failing[63:32], "BIST_FAIL1");
+    expect_register(BIST_FAIL2, 32'(failing[67:64]), "BIST_FAIL2");
+  endtask
+
+  task automatic run_bist_once(input logic [ALL_MACROS-1:0] failing);
+    longint done;
+    ahb_write(CONTROL, 32'h1);
+    wait_bist_done(done);
+    check_bist_result(failing);
   endtask
 
   task automatic wait_bist_done(output longint done_cycle);
@@ -638,6 +701,49 @@ module ldpc_engine_tb;
     check_counters(counts[HIGH_POSITIONS], first_count);
   endtask
 
+  task automatic run_noisy();
+    load_stream("noisy_llr.hex", counts[NOISY_POSITIONS] * LLR_BEATS);
+    load_expected("noisy_dec.hex", counts[NOISY_OUTPUTS], "", 0, "model");
+    label_positions();
+    power_on();
+    start_stream(llr_beats);
+    wait_phase_outputs(first_count, 200 * first_count + 2000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(counts[NOISY_POSITIONS], first_count);
+  endtask
+
+  task automatic run_capture();
+    load_stream("noisy_llr.hex", CAPTURE_POSITIONS * LLR_BEATS);
+    load_expected("noisy_dec.hex", CAPTURE_POSITIONS - WINDOW, "", 0, "model");
+    label_positions();
+    power_on();
+    $display("[%t] capture mode, every level on clk_test", $realtime);
+
+    // registers on the test clock
+    expect_register(ID, ID_VALUE, "ID");
+    ahb_write(SCRATCH, 32'hC3A5_0F96);
+    expect_register(SCRATCH, 32'hC3A5_0F96, "SCRATCH");
+    expect_register(STATUS, '0, "STATUS");
+    expect_register(POS_IN, '0, "POS_IN");
+
+    // decode as in func mode
+    start_stream(llr_beats);
+    wait_phase_outputs(first_count, 200 * first_count + 2000);
+    expect_quiet(QUIET_CYCLES);
+    check_counters(CAPTURE_POSITIONS, first_count);
+
+    // On one clock the reset and the request cross in step, so a fabric reset
+    // in the first wait cycle must still drop the counter clear.
+    reset_fabric_in_wait(1'b1, CONTROL, 32'h2, FABRIC_RESET);
+    expect_register(SCRATCH, '0, "SCRATCH after the fabric reset");
+    check_counters(CAPTURE_POSITIONS, first_count);
+
+    // clear the counters
+    ahb_write(CONTROL, 32'h2);
+    expect_register(POS_IN, '0, "POS_IN after clearing");
+    expect_register(POS_OUT, '0, "POS_OUT after clearing");
+  endtask
+
   task automatic run_core_reset();
     int cut_at;
     int response;
@@ -651,12 +757,12 @@ module ldpc_engine_tb;
     // stop the LLR stream inside the cut position
     cut_at = counts[CUT_POSITION] * LLR_BEATS + counts[CUT_BEAT];
     start_stream(cut_at);
-    while (llr_next < cut_at) @(posedge clk_core);
+    while (llr_next < cut_at) @(posedge core_tick);
     $display("[%t] LLR stream held at position %0d beat %0d", $realtime, counts[CUT_POSITION], counts[CUT_BEAT]);
 
     // wait for a decision position in progress
     for (int cycles = 0; !(dec_beat >= 1 && dec_beat <= 24); cycles++) begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       if (cycles > 1500) fail_now("no decision position in progress to cut");
     end
 
@@ -677,7 +783,7 @@ module ldpc_engine_tb;
     end
 
     // release, then use every port in the first cycle
-    @(negedge clk_fabric);
+    @(negedge fabric_tick);
     cut_request++;
     rst_core_n = 1'b1;
     $display("[%t] core reset released, decision beat %0d and LLR beat %0d at the reset", $realtime,
@@ -693,9 +799,8 @@ module ldpc_engine_tb;
   endtask
 
   task automatic run_fabric_reset();
-    int response;
-    logic [31:0] unused;
     logic [31:0] value;
+    logic [31:0] entered;
     load_stream("lowsnr_llr.hex", counts[LOW_POSITIONS] * LLR_BEATS);
     load_expected("lowsnr_dec.hex", counts[LOW_OUTPUTS], "", 0, "model");
     label_positions();
@@ -706,12 +811,7 @@ module ldpc_engine_tb;
     expect_register(SCRATCH, 32'h5EED_CAFE, "SCRATCH");
 
     // reset the fabric side in the wait state of a core register read
-    ahb_transfer(1'b0, POS_IN, '0, WORD, FABRIC_RESET, unused, response);
-    if (response != ABANDONED) fail_now("fabric reset not asserted in a wait state");
-    fabric_cycles(8);
-    @(negedge clk_fabric);
-    rst_fabric_n = 1'b1;
-    $display("[%t] fabric reset released", $realtime);
+    reset_fabric_in_wait(1'b0, POS_IN, '0, FABRIC_RESET);
 
     // first cycle after the release
     expect_register(ID, ID_VALUE, "ID just after the fabric reset");
@@ -719,6 +819,13 @@ module ldpc_engine_tb;
     ahb_read(POS_IN, value);
     if (value < 10) error($sformatf("POS_IN %0d after the fabric reset, core counters must be kept", value));
     expect_register(STATUS, '0, "STATUS");
+
+    // reset the fabric side as a counter clear begins its wait
+    ahb_read(POS_IN, entered);
+    reset_fabric_in_wait(1'b1, CONTROL, 32'h2, FABRIC_RESET_FIRST);
+    ahb_read(POS_IN, value);
+    $display("[%t] POS_IN %0d before the dropped counter clear, %0d after it", $realtime, entered, value);
+    if (value < entered) error("a counter clear cut off by a fabric reset was performed");
 
     wait_phase_outputs(first_count, 200 * first_count + 2000);
     expect_quiet(QUIET_CYCLES);
@@ -801,7 +908,7 @@ module ldpc_engine_tb;
     fabric_cycles(1);
 
     // core registers answer ERROR while the core is in reset
-    @(negedge clk_core);
+    @(negedge core_tick);
     rst_core_n = 1'b0;
     fabric_cycles(8);
     expect_error(1'b0, STATUS, WORD);
@@ -809,7 +916,7 @@ module ldpc_engine_tb;
     expect_error(1'b1, CONTROL, WORD);
     expect_register(ID, ID_VALUE, "ID while the core is in reset");
     expect_register(SCRATCH, 32'h0000_0001, "SCRATCH while the core is in reset");
-    @(negedge clk_fabric);
+    @(negedge fabric_tick);
     rst_core_n = 1'b1;
     expect_register(POS_IN, '0, "POS_IN just after the core reset");
     expect_register(STATUS, '0, "STATUS after the refused CONTROL write");
@@ -865,6 +972,27 @@ module ldpc_engine_tb;
     if (second_run > first_run + first_run / 4) error("a start while BIST runs restarted it");
     check_bist_result();
 
+    // stick one read bit in every register file and decision buffer
+    memory_fault_pkg::regfile_stuck_one = 64'h1 << 37;
+    memory_fault_pkg::ram28_stuck_zero = 28'h1 << 5;
+    $display("[%t] BIST with a stuck bit in every 64x64 and 64x28 macro", $realtime);
+    run_bist_once(REGFILE_MACROS | RAM28_MACROS);
+
+    // restart with the fault held, which must set the same bits again
+    run_bist_once(REGFILE_MACROS | RAM28_MACROS);
+
+    // move the fault to the 64x256 macros, so a restart must clear the others
+    memory_fault_pkg::regfile_stuck_one = '0;
+    memory_fault_pkg::ram28_stuck_zero = '0;
+    memory_fault_pkg::ram256_stuck_one = 256'h1 << 200;
+    $display("[%t] BIST with a stuck bit in every 64x256 macro", $realtime);
+    run_bist_once(RAM256_MACROS);
+
+    // remove the fault
+    memory_fault_pkg::ram256_stuck_one = '0;
+    $display("[%t] BIST without faults", $realtime);
+    run_bist_once('0);
+
     // decode from the memories BIST left behind
     start_stream(8 * LLR_BEATS);
     wait_phase_outputs(4, 3000);
@@ -886,14 +1014,14 @@ module ldpc_engine_tb;
     // stop the LLR stream inside the cut position
     cut_at = counts[CUT_POSITION] * LLR_BEATS + counts[CUT_BEAT];
     start_stream(cut_at);
-    while (llr_next < cut_at) @(posedge clk_core);
+    while (llr_next < cut_at) @(posedge core_tick);
     $display("[%t] LLR stream held at position %0d beat %0d", $realtime, counts[CUT_POSITION], counts[CUT_BEAT]);
 
     // start BIST with positions in flight
     ahb_read(POS_IN, entered);
     stability_check = 1'b0;
     ahb_write(CONTROL, 32'h1);
-    @(posedge clk_core);
+    @(posedge core_tick);
     watch_llr_blocked = 1'b1;
     llr_stop = llr_beats;
     core_cycles(16);
@@ -904,7 +1032,7 @@ module ldpc_engine_tb;
     // the window restarts empty
     cut_request++;
     earlier = outputs_total;
-    @(posedge clk_core);
+    @(posedge core_tick);
     stability_check = 1'b1;
     ahb_read(POS_IN, kept);
     $display("[%t] BIST done, %0d positions out before it, POS_IN kept at %0d", $realtime, earlier, kept);
@@ -923,7 +1051,7 @@ module ldpc_engine_tb;
     power_on();
     // count drops from after the one-beat position
     start_stream(0);
-    while (preamble_sent < preamble_request) @(posedge clk_core);
+    while (preamble_sent < preamble_request) @(posedge core_tick);
     core_cycles(20);
     ahb_read(POS_DROPPED, dropped);
     llr_stop = llr_beats;
@@ -934,9 +1062,8 @@ module ldpc_engine_tb;
   endtask
 
   // watchdog
-  initial begin
-    #20us;
-    fail_now("watchdog expired");
+  always @(posedge core_tick) begin
+    if (core_cycle == WATCHDOG_CYCLES) fail_now("watchdog expired");
   end
 
   initial begin
@@ -945,9 +1072,8 @@ module ldpc_engine_tb;
     void'($value$plusargs("test=%s", test));
     $display("[%t] run %s", $realtime, test);
 
-    // idle inputs
-    clk_test = 1'b0;
-    test_mode = 1'b0;
+    // idle inputs, and the mode for the whole run
+    test_mode = capture_run();
     scan_en = 1'b0;
     scan_in = '0;
     rst_core_n = 1'b0;
@@ -1022,6 +1148,8 @@ module ldpc_engine_tb;
       "bist": run_bist();
       "bist_traffic": run_bist_traffic();
       "misframe": run_misframe();
+      "noisy": run_noisy();
+      "capture": run_capture();
       default: fail_now("unknown test");
     endcase
 
