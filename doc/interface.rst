@@ -242,7 +242,7 @@ Where requests meet
    * - Core reset while an AHB access to a core register waits
      - the access ends with ERROR; after the reset nothing of it is performed
    * - Fabric reset while a core access is in flight
-     - the core side drops the request; the next access after the reset is served normally
+     - when the reset asserts in the access's first wait cycle, the core side drops the request and a write is not performed; when it asserts later, the request may already have crossed and a write can still be performed in the core domain; in both cases the response is lost and the next access after the reset is served normally
    * - Core reset in the middle of an LLR position
      - after the reset the ingress discards beats up to and including the next ``llr_last`` and queues one empty position in place of the lost one
    * - Core reset in the middle of a decision position
@@ -259,7 +259,8 @@ Where requests meet
 Memory BIST
 -----------
 
-Write 1 to ``CONTROL`` bit 0. ``STATUS`` bit 0 rises, March C- runs on all 68
+Write 1 to ``CONTROL`` bit 0. ``STATUS`` bits 1 and 2 and the ``BIST_FAIL``
+registers clear, ``STATUS`` bit 0 rises, March C- runs on all 68
 macros in parallel (10 x 64 accesses per element, about 700 ``clk_core``
 cycles), and then bit 0 falls and bit 1 rises. Bit 2 and the ``BIST_FAIL``
 registers show which macros returned a wrong word. After BIST the memories

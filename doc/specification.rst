@@ -416,6 +416,10 @@ cycles of the slower clock.
 - Both halves of the register handshake are held in reset while either
   domain is in reset, so no request survives a reset of either side.
 
+In test mode each reset input bypasses its synchronizers and resets its
+logic directly from the pin, so that scan controls it, and ``clk_core`` and
+``clk_fabric`` are ignored (the bench holds them high).
+
 The modes are ``func`` (``test_mode`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1)
 and ``capture`` (``test_mode`` 1, ``scan_en`` 0). In test mode every register runs
 on ``clk_test``. In shift, the top's registers use phase 0, ``clk_test`` itself,
