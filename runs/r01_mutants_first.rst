@@ -33,8 +33,25 @@ The bench gets runs that make these observable instead of changing the
 design: a long run at low SNR where many positions fail to decode and every
 message matters, a functional run in capture mode on ``clk_test``, a BIST run
 with a stuck bit in the macro models (set from a bench package), and a
-fabric reset during a core register write. The result is recorded in the
-run that follows.
+fabric reset during a core register write. With those runs, on the RTL of
+about 07:30 (the partition's timing changes were in progress, so the draws
+moved a little), the same check gave:
+
+.. code-block:: text
+
+   ldpc_engine  mutants  all: 28 of 30 caught   control: 18 of 20 caught
+   ldpc_part    mutants  all: 28 of 30 caught   control: 20 of 20 caught
+
+The bench's 11 runs take 7.05 s of simulation together.
+
+Survivors left: two engine mutants act only in shift mode (a delay cell and
+the shift decode), where the RTL's partition scan outputs are constant; one
+moves ``u_part3``'s outgoing record address, which the egress discards; one
+holds an add-busy flag while no add runs; a partition mutant clips a coupled
+v2c at -23 instead of -31, which no stream from 4.0 to 6.0 dB showed; and a
+lane clock gate forced on costs only power. Three engine catches rest on one
+to five differing positions of the noisy stream, so a similar mutant is
+likely, not certain, to be caught.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +63,16 @@ run that follows.
    * - ``ldpc_engine``
      - all
      - 20 of 30
-     - see r02
+     - 28 of 30
+   * - ``ldpc_engine``
+     - control
+     - 17 of 20
+     - 18 of 20
    * - ``ldpc_part``
      - all
      - 23 of 30
-     - see r02
+     - 28 of 30
+   * - ``ldpc_part``
+     - control
+     - 18 of 20
+     - 20 of 20
