@@ -151,3 +151,54 @@ proc report_setup {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $build/reports/$tag.electrical.rpt
 }
+
+# Cells that the flow adds belong to no group, and the legalizer keeps them
+# out of every fence. Each is put into the fence of the cells around it when
+# those share one fence, taking chains of new cells a link at a time, and is
+# moved inside that fence.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  if {[llength [$block getGroups]] == 0} {
+    return
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set groups [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 100} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict set groups [$group getName] $group
+          }
+        }
+      }
+      if {[dict size $groups] == 1} {
+        set group [lindex [dict values $groups] 0]
+        $group addInst $inst
+
+        # move it inside the fence, since the legalizer moves cells only a few um
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+        set y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+        $inst setLocation $x $y
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  if {$joined > 0} {
+    puts "Joined $joined new cells to their fences"
+  }
+}

@@ -85,7 +85,8 @@ if {$level eq "ldpc_engine"} {
 }
 
 # Fence the top's units into their columns and strip. Cells keep their
-# unit's name because synthesis keeps the hierarchy.
+# unit's name because synthesis keeps the hierarchy. Memories stay out of the
+# groups, since the legalizer refuses a fixed macro as a group member.
 proc fence {name units x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -94,6 +95,9 @@ proc fence {name units x0 y0 x1 y1} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     foreach unit $units {
       if {[string match $unit/* [$inst getName]]} {
         $group addInst $inst

@@ -122,9 +122,32 @@ $(PART_BUILD)/views/ldpc_part.lef: $(PART_BUILD)/sig/views
 
 $(PART_VIEWS_LIBS): $(PART_BUILD)/views/ldpc_part.lef
 
+# layout pictures of the placed levels
+kit_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(1),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PART_IMAGE_LEFS = $(call kit_lefs,fakeregfile_64x64 fakeram7_64x256)
+ENGINE_IMAGE_LEFS = $(call kit_lefs,fakeram7_64x256 fakeram7_64x28) $(PART_BUILD)/views/ldpc_part.lef
+
+# $(1) level, $(2) LEF files
+define image_stage
+	@echo "Drawing the placed $(1)"
+	cd $(FLOW_ROOT) && echo "read_db $(FLOW_BUILD)/$(1)/3_2_place.odb; write_def $(FLOW_BUILD)/$(1)/3_2_place.def" \
+	  | openroad -no_init -exit > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
+	cd $(FLOW_ROOT) && klayout -b -r $(FLOW_DIR)/layout_image.py -rd def_file=$(FLOW_BUILD)/$(1)/3_2_place.def \
+	  -rd png_file=$(FLOW_BUILD)/$(1)/reports/3_2_place.png -rd lefs="$(2)" \
+	  >> $(FLOW_BUILD)/$(1)/logs/image.log 2>&1 || { tail -5 $(FLOW_BUILD)/$(1)/logs/image.log; exit 1; }
+endef
+
+$(PART_BUILD)/reports/3_2_place.png: $(PART_BUILD)/3_2_place.odb $(FLOW_DIR)/layout_image.py
+	$(call image_stage,ldpc_part,$(PART_IMAGE_LEFS))
+
+$(ENGINE_BUILD)/reports/3_2_place.png: $(ENGINE_BUILD)/3_2_place.odb $(FLOW_DIR)/layout_image.py
+	$(call image_stage,ldpc_engine,$(ENGINE_IMAGE_LEFS))
+
 # floorplan and scan check
-# $(1) level, $(2) database, $(3) settings
-check_command = cd $(FLOW_ROOT) && CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SETTINGS=$(3) \
+# $(1) level, $(2) database, $(3) settings, $(4) more settings
+check_command = cd $(FLOW_ROOT) && $(4) CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SETTINGS=$(3) \
   CHECK_CHAINS=$(FLOW_BUILD)/$(1)/scan/chains.txt \
   openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
@@ -134,7 +157,7 @@ define check_stage
 endef
 
 .PHONY: part-synth part-floorplan part-place part-views part-check part-check-wrong
-.PHONY: engine-synth engine-floorplan engine-place engine-check flow-ci
+.PHONY: engine-synth engine-floorplan engine-place engine-check flow-ci part-image engine-image
 
 part-synth: $(PART_BUILD)/synth/1_synth.v
 part-floorplan: $(PART_BUILD)/2_4_grid.odb
@@ -146,11 +169,14 @@ part-check: part-place
 # The check must refuse settings that are off target, on both wrong values
 part-check-wrong: part-place
 	@echo "Checking that off-target settings are refused"
-	@if $(call check_command,ldpc_part,$(PART_BUILD)/3_2_place.odb,$(FLOW_ROOT)/tests/cases/floorplan_settings_wrong.tcl) \
+	@if $(call check_command,ldpc_part,$(PART_BUILD)/3_2_place.odb,$(FLOW_ROOT)/tests/cases/floorplan_settings_wrong.tcl,CHECK_SETTINGS_ONLY=1) \
 	  > $(PART_BUILD)/reports/check_wrong.txt; then echo "Floorplan check passed off-target settings"; exit 1; fi
 	@grep -q "utilization setting *FAIL" $(PART_BUILD)/reports/check_wrong.txt
 	@grep -q "max routing layer setting *FAIL" $(PART_BUILD)/reports/check_wrong.txt
 	@echo "Floorplan check refused the off-target utilization and routing layer"
+
+part-image: $(PART_BUILD)/reports/3_2_place.png
+engine-image: $(ENGINE_BUILD)/reports/3_2_place.png
 
 engine-synth: $(ENGINE_BUILD)/synth/1_synth.v
 engine-floorplan: $(ENGINE_BUILD)/2_4_grid.odb

@@ -20,6 +20,24 @@ if {[setting routability_driven]} {
 }
 global_placement {*}$options
 
+# release the control trees built at the scan stage
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Buffer the ports, so that the abstract views show one buffer's load on
+# each input and one cell's drive on each output. BUFx2 was too weak for the
+# long link inputs.
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx4f_ASAP7_75t_R
+
 # split the tie cells and repair slew, load and fanout
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
@@ -27,9 +45,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 estimate_parasitics -placement
 repair_design
+join_fences
 
-# legalize
+# legalize, and tie the new cells to the supplies
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -75,8 +75,9 @@ if {$level eq "ldpc_part"} {
   set check_master [[lindex $check_west 0] getMaster]
   set check_width [block_um [$check_master getWidth]]
   set check_height [block_um [$check_master getHeight]]
-  place_at [lindex $check_west 0] $strip 0 MY
-  place_at [lindex $check_east 0] [expr {$die_width - $strip - $check_width}] 0 R0
+  set bottom [expr {ceil([setting core_margin] / $y_step) * $y_step}]
+  place_at [lindex $check_west 0] $strip $bottom MY
+  place_at [lindex $check_east 0] [expr {$die_width - $strip - $check_width}] $bottom R0
 
   # register files in columns above the check memories
   lassign [split_by_group [instances_of fakeregfile_64x64]] file_west file_east
@@ -85,7 +86,7 @@ if {$level eq "ldpc_part"} {
   set file_height [block_um [$file_master getHeight]]
   set columns [expr {int(($check_width + $gap) / ($file_width + $gap))}]
   set rows [expr {int(ceil(double([llength $file_west]) / $columns))}]
-  set base [expr {$check_height + 2 * $halo + $gap}]
+  set base [expr {$bottom + $check_height + 2 * $halo + $gap}]
   set row_pitch [expr {ceil(($file_height + $gap) / $y_step) * $y_step}]
   set column_pitch [expr {ceil(($file_width + $gap) / $x_step) * $x_step}]
   if {$base + $rows * $row_pitch > $die_height} {

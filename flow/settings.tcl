@@ -35,6 +35,9 @@ namespace eval ldpc_part {
   # scan
   variable max_chain_flops 1000
   variable chain_balance 0.05
+  variable tree_min_fanout 256
+  variable tree_leaf_fanout 24
+  variable tree_branch_fanout 16
 
   # placement
   variable place_density 0.62
@@ -79,9 +82,14 @@ namespace eval ldpc_engine {
   # scan
   variable max_chain_flops 1000
   variable chain_balance 0.05
+  variable tree_min_fanout 256
+  variable tree_leaf_fanout 24
+  variable tree_branch_fanout 16
 
   # placement
+  # The placer's own timing repair adds buffers outside every fence, far
+  # from the fenced units' nets, so the engine is placed by wirelength.
   variable place_density 0.55
-  variable timing_driven 1
+  variable timing_driven 0
   variable routability_driven 0
 }

@@ -8,10 +8,10 @@ set chain_file $::env(CHECK_CHAINS)
 # targets of the plan and the specification
 set targets(ldpc_part) {
   utilization 0.53 utilization_tolerance 0.02 aspect_ratio 1.3 aspect_tolerance 0.1
-  link_ceiling 125.0 orientations {R0 MY} max_routing_layer M6
+  link_ceiling 125.0 orientations {R0 MY} max_routing_layer M6 macro_halo 1.08
 }
 set targets(ldpc_engine) {
-  keepout_size 25.0 keepout_height 130.0 orientations {R0 MY} max_routing_layer M7
+  keepout_size 25.0 keepout_height 130.0 orientations {R0 MY} max_routing_layer M7 macro_halo 1.08
   keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 }
 set max_chain_flops 1000
@@ -75,6 +75,13 @@ if {$level eq "ldpc_part"} {
   }
   set value [set ${level}::keepout_layers]
   verdict "keep-out layers setting" [expr {$value eq [target keepout_layers]}] $value
+}
+
+# Stop here when only the settings are asked for, as in the demonstration
+# that off-target settings are refused
+if {[info exists ::env(CHECK_SETTINGS_ONLY)]} {
+  puts "Settings check of $level: $failures failed"
+  exit [expr {$failures > 0}]
 }
 
 # outline and utilization
@@ -147,7 +154,60 @@ foreach inst $macros {
     lappend outside [$inst getName]
   }
 }
+# Macros must not overlap each other within their halos, nor leave the core.
+# The detailed placer's own check passes overlapping macros.
+set halo [expr {round([target macro_halo] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set overlaps {}
+set outside_core {}
+set unplaced {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+      || [$box yMax] > [$core yMax]} {
+    lappend outside_core [$inst getName]
+  }
+  if {[lsearch -exact {FIRM LOCKED COVER FIXED} [$inst getPlacementStatus]] < 0} {
+    lappend unplaced "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set box [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set other [[lindex $macros $second] getBBox]
+    if {[$box xMax] + $halo > [$other xMin] && [$other xMax] + $halo > [$box xMin] \
+        && [$box yMax] + $halo > [$other yMin] && [$other yMax] + $halo > [$box yMin]} {
+      lappend overlaps "[[lindex $macros $first] getName] [[lindex $macros $second] getName]"
+    }
+  }
+}
+set macro_boxes {}
+foreach macro $macros {
+  set other [$macro getBBox]
+  lappend macro_boxes [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+}
+set covered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach other $macro_boxes {
+    lassign $other left bottom right top
+    if {$x1 > $left && $right > $x0 && $y1 > $bottom && $top > $y0} {
+      lappend covered [$inst getName]
+    }
+  }
+}
+
 figure "macros" [llength $macros]
+verdict "fixed in place" [expr {[llength $unplaced] == 0}] [join [lrange $unplaced 0 3] ", "]
+verdict "inside the core" [expr {[llength $outside_core] == 0}] [join [lrange $outside_core 0 3] ", "]
+verdict "apart by their halos" [expr {[llength $overlaps] == 0}] [join [lrange $overlaps 0 1] "; "]
+verdict "no cells on macros" [expr {[llength $covered] == 0}] "[llength $covered] [join [lrange $covered 0 2] ", "]"
 verdict "orientations" [expr {[llength $bad_orientation] == 0}] [join [lrange $bad_orientation 0 3] ", "]
 verdict "on placement grid" [expr {[llength $off_grid] == 0}] [join [lrange $off_grid 0 3] ", "]
 verdict "inside the die" [expr {[llength $outside] == 0}] [join [lrange $outside 0 3] ", "]
@@ -223,6 +283,30 @@ if {$level eq "ldpc_part"} {
   verdict "no pins on the north edge" [expr {$north == 0}] $north
   verdict "links below [target link_ceiling] um" [expr {[llength $above_ceiling] == 0}] \
     [join [lrange $above_ceiling 0 3] ", "]
+}
+
+# Every cell's supply pins must be on VDD and VSS. The grid's own check only
+# follows the shapes of the nets, so a pin left off a net would pass it.
+puts "Supplies"
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict "supply pins on VDD and VSS" [expr {[llength $floating] == 0}] \
+  "[llength $floating] [join [lrange $floating 0 2] ", "]"
+foreach net_name {VDD VSS} {
+  set failed [catch {check_power_grid -net $net_name} message]
+  verdict "$net_name grid connected" [expr {!$failed}] [expr {$failed ? $message : ""}]
 }
 
 # keep-out
