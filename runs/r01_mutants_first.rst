@@ -42,7 +42,13 @@ moved a little), the same check gave:
    ldpc_engine  mutants  all: 28 of 30 caught   control: 18 of 20 caught
    ldpc_part    mutants  all: 28 of 30 caught   control: 20 of 20 caught
 
-The bench's 11 runs take 7.05 s of simulation together.
+The bench's 11 runs take 7.05 s of simulation together. The clean-clone CI
+run on commit 37b8206, with the RTL of that commit, drew again:
+
+.. code-block:: text
+
+   ldpc_engine  mutants  all: 28 of 30 caught   control: 19 of 20 caught
+   ldpc_part    mutants  all: 28 of 30 caught   control: 18 of 20 caught
 
 Survivors left: two engine mutants act only in shift mode (a delay cell and
 the shift decode), where the RTL's partition scan outputs are constant; one

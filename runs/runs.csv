@@ -3,5 +3,6 @@ p01,2026-12-20,7edbfa1,ldpc_part,global_place,-0.118,-3.5,,not routed,,10880,836
 p02,2026-12-20,90db12d,ldpc_part,global_place,-0.305,-49.4,,not routed,,11302,88156,real func SDC; unregistered ctl strobes and link pins worst
 p03,2026-12-20,f2aa0e4,ldpc_part,global_place,-1.510,-5900,,not routed,,11876,90356,scan_en buffered as a chain of 38 BUFx16
 e01,2026-12-20,f2aa0e4,ldpc_engine,global_place,,,,,,,,stopped in detailed placement after 48619 repair buffers
-p04,2026-12-20,37b8206,ldpc_part,global_place,-0.123,-12.6,,not routed,,12262,93035,scan_en tree of 590 buffers; BUFx4f port buffers; 64 chains of 198 to 199 flops
+p04,2026-12-20,37b8206+,ldpc_part,global_place,-0.123,-12.6,,not routed,,12262,93035,scan_en tree of 590 buffers; BUFx4f port buffers; RTL held uncommitted timing changes in progress
 e02,2026-12-20,37b8206,ldpc_engine,global_place,,,,,,,,detailed placement stops with DPL-0017 in the west column; repair buffers down from 48619 to 1459
+p05,2026-12-20,37b8206,ldpc_part,global_place,-0.292,-80.9,,not routed,,11423,89025,clean-clone CI run; worst path ctl_shift into the post_mem read address as in p02; 64 chains of 179 to 180 flops

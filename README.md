@@ -7,15 +7,57 @@ positions, one in each of four copies of the hardened partition `ldpc_part`.
 It runs layered offset min-sum at 1.125 GHz in ASAP7 and takes one 1,408-bit
 position every 116 cycles, about 13.7 Gb/s of coded data.
 
-LAYOUT_PICTURE
+![ldpc_part after global placement](runs/ldpc_part_place_p05.png)
+
+`ldpc_part` after global placement (run p05): register files in columns at
+the west and east edges, check memories in the south corners, the 64 check
+lanes (green), the rotator (yellow), the west and east links (orange, cyan)
+and the check memories' record logic (pink).
+
+**The design is not signed off.** It has reached global placement at the
+partition only; the engine has no placed database yet, and no level has been
+routed. The figures below come from commit `37b8206` unless a row names
+another run.
 
 ## Targets and results
 
-FIGURES_TABLE
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS -291.5 ps at global placement (worst path: `ctl_shift` into the posterior read address) | run p05 |
+| Throughput | one position per 120 cycles | 116 cycles | bench workload run |
+| Bench | every decision equal to the model | 11 runs pass | `signoff --only bench`, both levels |
+| Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | clean-clone CI run |
+| Partition utilization | 53% | 52.9% before placement repair, 54.7% after | run p05 |
+| Partition shape | about 1.3:1, links west and east | core 157.9 x 206.3 um (1.31) | run p05 |
+| SLVT share | at most 32% of cells | 18.5% (partition), 16.7% (engine), synthesis | first synthesis |
+| Scan chains | at most 1,000 flops, within 5% | 64 chains of 179 to 180 flops a partition segment | run p05 |
+| Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
+| Size | about 128,000 cells, 68 macros | 4 x 82,719 + 26,261 cells, 68 macros | synthesis and scan stage |
+| Hold, IR, shift IR, DRC, LVS | see the specification | not measured | not routed |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, interface and design review table; the model,
+the RTL of both levels and the self-checking bench; constraints in func,
+shift and capture at both levels (`signoff --early` passes sdc, constrained
+and exceptions); the partition's flow through global placement with its
+floorplan check; the four-state reset check; mutants above both bars.
+
+Open, each listed in `signoff/pending`:
+
+- Partition timing at placement misses the -44 ps target (-291.5 ps in
+  p05). The worst paths are the unregistered `ctl_` strobes, the link ports
+  and sequencer control fanned out to the lanes; RTL changes for them
+  reached -99 ps in trial placements but are not in this commit.
+- The engine's detailed placement fails in the west column (DPL-0017), so
+  the engine has no placed database.
+- The shift delay line has no trim, so the 1 ns phase spacing holds only at
+  the typical corner.
+- Both levels are about three times the plan's cell count.
+
+Not built yet: the clock trees, routing, hand-off views, the full sign-off
+run, flat timing, the scan shift simulation, shift IR and the phase-spacing
+check.
 
 ## Building and testing
 
@@ -23,18 +65,18 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It checks the code tables and the generated files, runs the four-state
-reset check, runs `signoff run --only lock,design,bench` with mutants at
-both levels, takes the partition through global placement with the
-floorplan check, and runs `signoff run --early` on both levels.
-
-`make signoff` rebuilds every level from a clean checkout and runs the
-whole sign-off and the project's own checks. It takes hours.
+It checks the code tables and the generated files, runs the model's
+self-test and the four-state reset check, shows each own check failing on
+its bad input, runs `signoff run --only lock,design,bench,mutants` at both
+levels, takes the partition from a clean build through global placement
+with the floorplan check, and runs `signoff run --early` on the placed
+partition and on the engine's synthesized netlist. It takes about an hour
+on 8 threads.
 
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
-with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and GNU
-make. `.ci/run` installs the Debian packages that are missing.
+with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+and GNU make. `.ci/run` installs the Debian packages that are missing.
 
 ## Contents
 
@@ -42,11 +84,12 @@ make. `.ci/run` installs the Debian packages that are missing.
 |---|---|
 | `doc/` | specification, interface, constraints, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file |
+| `models/` | behavioural models of the memory macros |
 | `model/` | code tables, bit-accurate reference model, case generator |
-| `tb/` | engine testbench, four-state reset check |
+| `tb/` | engine testbench, memory fault package, four-state reset check |
 | `tests/cases/` | bench inputs and expected outputs, bad inputs of the checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and OpenROAD stages |
-| `scripts/` | schedule generator and the project's own checks |
+| `scripts/` | schedule generator, own checks, layout picture |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | table of runs and records of the runs that decided something |
