@@ -14,13 +14,10 @@ module check_lane
   input  logic [RECORD_W-1:0] record_odd,
   input  logic                old_odd,
   input  logic [2:0]          old_edge,
-  output logic [LLR_W-1:0]    c2v_old_next,
+  output logic [LLR_W-1:0]    c2v_old_state,
 
   // subtract
   input  logic [POST_W-1:0]   posterior,
-  input  logic                subtract_coupled,
-  input  logic                answer_zero,
-  input  logic [LLR_W-1:0]    west_message,
   output logic [LLR_W-1:0]    v2c,
 
   // check-node update
@@ -34,18 +31,23 @@ module check_lane
   output logic [LLR_W-1:0]    c2v_new_state,
 
   // posterior add
+  input  logic                select_state,
+  input  logic [2:0]          select_edge,
   input  logic [LLR_W-1:0]    fifo_v2c,
   input  logic                add_state,
-  input  logic                add_coupled,
-  input  logic [2:0]          add_edge,
   output logic [POST_W-1:0]   sum,
+
+  // posterior written, kept for the bypass
+  input  logic [POST_W-1:0]   written,
   output logic [POST_W-1:0]   sum_copy
 );
 
   localparam logic [MAG_W-1:0] MAG_MAX = '1;
+  localparam int STATE_EDGE = EDGES - 1;
 
   logic [RECORD_W-1:0] record;
   logic [MAG_W-1:0]    old_magnitude;
+  logic [LLR_W-1:0]    c2v_old_next;
   logic [LLR_W-1:0]    c2v_old;
 
   // form c2v_old
@@ -57,18 +59,19 @@ module check_lane
     c2v_old <= c2v_old_next;
   end
 
+  // Coupled rows are odd and end on the state column. Their east message is
+  // therefore formed from the odd record and the last edge alone.
+  assign c2v_old_state = apply_sign(record_odd[13 + STATE_EDGE],
+                                    record_odd[12:10] == 3'(STATE_EDGE) ? record_odd[9:5] : record_odd[4:0]);
+
   // v2c = sat6(P - c2v_old)
-  logic [LLR_W-1:0]  subtrahend;
   logic signed [8:0] difference;
   logic [LLR_W-1:0]  v2c_next;
 
-  assign subtrahend = subtract_coupled ? west_message : c2v_old;
-  assign difference = $signed({posterior[POST_W-1], posterior}) - $signed({{3{subtrahend[LLR_W-1]}}, subtrahend});
+  assign difference = $signed({posterior[POST_W-1], posterior}) - $signed({{3{c2v_old[LLR_W-1]}}, c2v_old});
 
   always_comb begin
-    if (answer_zero) begin
-      v2c_next = '0;
-    end else if (difference > 9'sd31) begin
+    if (difference > 9'sd31) begin
       v2c_next = 6'sd31;
     end else if (difference < -9'sd31) begin
       v2c_next = -6'sd31;
@@ -132,26 +135,35 @@ module check_lane
     record_new <= {signs ^ {EDGES{parity}}, index, final_min2, final_min1};
   end
 
-  assign c2v_new_state = apply_sign(parity ^ signs[EDGES-1],
-                                    index == 3'(EDGES - 1) ? final_min2 : final_min1);
+  assign c2v_new_state = apply_sign(parity ^ signs[STATE_EDGE],
+                                    index == 3'(STATE_EDGE) ? final_min2 : final_min1);
+
+  // select c2v_new a cycle ahead of its add
+  logic [MAG_W-1:0] new_magnitude;
+  logic [LLR_W-1:0] c2v_add;
+
+  assign new_magnitude = record_new[12:10] == select_edge ? record_new[9:5] : record_new[4:0];
+
+  always_ff @(posedge clk_pipe) begin
+    if (select_state) begin
+      c2v_add <= c2v_new_state;
+    end else begin
+      c2v_add <= apply_sign(record_new[13 + int'(select_edge)], new_magnitude);
+    end
+  end
 
   // posterior add
-  logic [MAG_W-1:0] new_magnitude;
-  logic [LLR_W-1:0] c2v_new;
   logic [LLR_W-1:0] add_v2c;
 
-  assign new_magnitude = record_new[12:10] == add_edge ? record_new[9:5] : record_new[4:0];
-  assign c2v_new = add_coupled ? west_message
-                 : apply_sign(record_new[13 + int'(add_edge)], new_magnitude);
   assign add_v2c = add_state ? v2c_state : fifo_v2c;
 
   // Both terms are within +-31, so the sum never reaches sat8's limits.
   always_ff @(posedge clk_pipe) begin
-    sum <= POST_W'($signed(add_v2c)) + POST_W'($signed(c2v_new));
+    sum <= POST_W'($signed(add_v2c)) + POST_W'($signed(c2v_add));
   end
 
   always_ff @(posedge clk_copy) begin
-    sum_copy <= sum;
+    sum_copy <= written;
   end
 
   function automatic logic [LLR_W-1:0] apply_sign(input logic negative, input logic [MAG_W-1:0] value);

@@ -12,7 +12,7 @@ module check_mem
   input  logic [2:0]                record_read_slot,
   input  logic [3:0]                record_read_addr,
   input  logic [1:0]                record_write,
-  input  logic [2:0]                record_write_slot,
+  input  logic [4:0]                record_write_word,
   input  logic [3:0]                record_write_addr,
   input  logic [LANES*RECORD_W-1:0] record_new,
   output logic [LANES*RECORD_W-1:0] record_even,
@@ -29,7 +29,8 @@ module check_mem
   input  logic [255:0]              shift_write_data,
 
   // memory test
-  input  logic                      bist_active,
+  input  logic                      rst_n,
+  input  logic                      bist_en,
   input  logic                      bist_write,
   input  logic                      bist_read,
   input  logic [5:0]                bist_addr,
@@ -45,6 +46,28 @@ module check_mem
   logic [5:0]   addr [2];
   logic [255:0] write_data [2];
   logic [255:0] read_data [2];
+
+  // Each memory registers its own BIST select from the port, in step with
+  // the collar, so the select tree stays beside its macros.
+  logic bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+    end
+  end
+
+  // pick the record word to write, one-hot
+  logic [255:0] record_word;
+
+  always_comb begin
+    record_word = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      record_word = record_word | (record_new[word*256 +: 256] & {256{record_write_word[word]}});
+    end
+  end
 
   // select port owner of each macro
   always_comb begin
@@ -70,7 +93,7 @@ module check_mem
         end else begin
           addr[macro] = {half, 1'b0, record_read_addr};
         end
-        write_data[macro] = shift_writes ? shift_write_data : record_new[int'(record_write_slot)*256 +: 256];
+        write_data[macro] = shift_writes ? shift_write_data : record_word;
       end
     end
   end
@@ -88,14 +111,18 @@ module check_mem
 
   assign macro_data = {read_data[1], read_data[0]};
 
-  // outgoing shift words
-  logic shift_macro;
+  // Gate each macro's outgoing words with a select flop of its own, placed by
+  // that macro. The words are used only in the cycle after a shift read, when
+  // one select is high.
+  logic [1:0] shift_select;
 
   always_ff @(posedge clk) begin
-    shift_macro <= shift_read_macro;
+    for (int macro = 0; macro < 2; macro++) begin
+      shift_select[macro] <= shift_read && shift_read_macro == 1'(macro);
+    end
   end
 
-  assign shift_read_data = read_data[shift_macro];
+  assign shift_read_data = (read_data[0] & {256{shift_select[0]}}) | (read_data[1] & {256{shift_select[1]}});
 
   // load the row records one word after each read
   logic [1:0] load;

@@ -4,8 +4,8 @@ module hazard_unit
   import ldpc_pkg::*;
 (
   input  logic       clk,
-  input  logic       rst_n,
-  input  logic       half,
+  input  logic       pipeline_rst_n,
+  input  logic       position_swap,
 
   // issue
   input  logic       issue_request,
@@ -31,7 +31,8 @@ module hazard_unit
 
   localparam int STATES = COLUMNS - TRANSMITTED;
 
-  logic [5:0] rotation [2][COLUMNS];
+  logic [5:0] rotation [COLUMNS];
+  logic [5:0] incoming [COLUMNS];
   logic [3:0] age [STATES];
   logic       pending [STATES];
   logic [5:0] saved [STATES];
@@ -41,7 +42,7 @@ module hazard_unit
   logic [5:0] stored;
 
   assign state_index = issue_column[0];
-  assign stored = rotation[half][issue_column];
+  assign stored = rotation[issue_column];
 
   // A state read less than six cycles after the previous one would miss the
   // add, so it waits. Ages six and seven take the add register or its copy.
@@ -54,7 +55,7 @@ module hazard_unit
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipeline_rst_n) begin
       bypass_add <= 1'b0;
       bypass_copy <= 1'b0;
     end else begin
@@ -66,7 +67,7 @@ module hazard_unit
   // in-flight state columns
   always_ff @(posedge clk) begin
     for (int index = 0; index < STATES; index++) begin
-      if (!rst_n) begin
+      if (!pipeline_rst_n) begin
         age[index] <= 4'hf;
         pending[index] <= 1'b0;
       end else if (fire && issue_state && state_index == 1'(index)) begin
@@ -91,29 +92,51 @@ module hazard_unit
 
   // Stored rotations follow each read. A held-back coupled write leaves the
   // column in its old rotation, so the rotation saved at its read returns.
+  // The incoming position's rotations are kept apart and replace the current
+  // ones when the positions swap, so no lookup depends on the memory half.
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 2; part++) begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        if (1'(part) == half && fire && issue_column == 5'(column)) begin
-          rotation[part][column] <= issue_shift;
-        end else if (1'(part) == half && suppress && column == TRANSMITTED + int'(suppress_column)) begin
-          rotation[part][column] <= saved[suppress_column];
-        end else if (1'(part) != half && tag_write && tag_write_column == 5'(column)) begin
-          rotation[part][column] <= tag_write_rotation;
-        end
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (position_swap) begin
+        rotation[column] <= incoming[column];
+      end else if (fire && issue_column == 5'(column)) begin
+        rotation[column] <= issue_shift;
+      end else if (suppress && column == TRANSMITTED + int'(suppress_column)) begin
+        rotation[column] <= saved[suppress_column];
       end
     end
   end
 
-  assign tag_read_rotation = rotation[half][tag_read_column];
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (tag_write && tag_write_column == 5'(column)) begin
+        incoming[column] <= tag_write_rotation;
+      end
+    end
+  end
+
+  assign tag_read_rotation = rotation[tag_read_column];
+
+`ifndef SYNTHESIS
+  // Judge only after a reset of several cycles. Every flop starts random,
+  // and the reset itself can be low by chance in the first cycles.
+  int reset_length = 0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_length <= pipeline_rst_n ? 0 : reset_length + 1;
+    if (reset_length >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // state turnaround: a read by the row after the previous reader must use
   // the bypass, so the updated value reaches its subtract within 9 cycles
   always_ff @(posedge clk) begin
-    if (rst_n && fire && issue_state && pending[state_index] && age[state_index] < 4'd14) begin
+    if (reset_seen && pipeline_rst_n && fire && issue_state && pending[state_index] && age[state_index] < 4'd14) begin
       assert (age[state_index] + 4'd2 <= 4'd9)
         else $error("state column %0d turnaround %0d cycles", state_index, age[state_index] + 4'd2);
     end
   end
+`endif
 
 endmodule

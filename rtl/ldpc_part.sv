@@ -46,11 +46,21 @@ module ldpc_part
   // Chains are stitched in the layout database, so the RTL leaves them open.
   assign scan_out = '0;
 
+  // Pipeline state is reset from a registered copy of rst_n. The port itself
+  // reaches only the phase control and the registers behind the pins,
+  // because its input budget leaves no time for a wide tree.
+  logic pipeline_rst_n;
+
+  always_ff @(posedge clk) begin
+    pipeline_rst_n <= rst_n;
+  end
+
   // sequencer
   logic       decode_active;
   logic       shift_active;
   logic [5:0] step;
   logic       half;
+  logic       position_swap;
   logic       position_valid;
   logic       incoming_valid;
   logic       coupled_accept;
@@ -78,23 +88,26 @@ module ldpc_part
   logic [2:0] finalize_row;
   logic       fifo_read;
   logic [5:0] fifo_read_addr;
+  logic       select_state;
+  logic [2:0] select_edge;
   logic       add_state;
   logic       add_coupled;
-  logic [2:0] add_edge;
   logic [2:0] add_row;
   logic       write_state;
+  logic       write_coupled;
   logic       write_enable;
   logic [4:0] write_column;
   logic [1:0] record_read;
   logic [2:0] record_read_slot;
   logic [3:0] record_read_addr;
   logic [1:0] record_write;
-  logic [2:0] record_write_slot;
+  logic [4:0] record_write_word;
   logic [3:0] record_write_addr;
 
   part_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .pipeline_rst_n   (pipeline_rst_n),
     .ctl_decode       (ctl_decode),
     .ctl_shift        (ctl_shift),
     .stall            (stall),
@@ -104,6 +117,7 @@ module ldpc_part
     .shift_active     (shift_active),
     .step             (step),
     .half             (half),
+    .position_swap    (position_swap),
     .position_valid   (position_valid),
     .pass_count       (ctl_pass_count),
     .issue_request    (issue_request),
@@ -129,18 +143,20 @@ module ldpc_part
     .finalize_row     (finalize_row),
     .fifo_read        (fifo_read),
     .fifo_read_addr   (fifo_read_addr),
+    .select_state     (select_state),
+    .select_edge      (select_edge),
     .add_state        (add_state),
     .add_coupled      (add_coupled),
-    .add_edge         (add_edge),
     .add_row          (add_row),
     .write_state      (write_state),
+    .write_coupled    (write_coupled),
     .write_enable     (write_enable),
     .write_column     (write_column),
     .record_read      (record_read),
     .record_read_slot (record_read_slot),
     .record_read_addr (record_read_addr),
     .record_write     (record_write),
-    .record_write_slot(record_write_slot),
+    .record_write_word(record_write_word),
     .record_write_addr(record_write_addr)
   );
 
@@ -164,8 +180,8 @@ module ldpc_part
 
   hazard_unit u_hazard (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .half              (half),
+    .pipeline_rst_n    (pipeline_rst_n),
+    .position_swap     (position_swap),
     .issue_request     (issue_request),
     .issue_state       (issue_state),
     .issue_column      (issue_column),
@@ -184,7 +200,6 @@ module ldpc_part
   );
 
   // memory test collar
-  logic test_active;
   logic test_write;
   logic test_read;
   logic test_data;
@@ -203,7 +218,6 @@ module ldpc_part
     .bist_data  (bist_data),
     .bist_addr  (bist_addr),
     .bist_fail  (bist_fail),
-    .test_active(test_active),
     .test_write (test_write),
     .test_read  (test_read),
     .test_data  (test_data),
@@ -263,6 +277,11 @@ module ldpc_part
   logic [LANES*POST_W-1:0] post_shift_write_data;
   logic [LANES*POST_W-1:0] sum;
   logic [LANES*POST_W-1:0] sum_copy;
+  logic [LANES*POST_W-1:0] coupled_sum;
+  logic [LANES*POST_W-1:0] written;
+
+  // A coupled edge is added in the west link, every other edge in its lane
+  assign written = write_coupled ? coupled_sum : sum;
 
   post_mem u_post (
     .clk               (clk),
@@ -271,13 +290,14 @@ module ldpc_part
     .read_column       (issue_column),
     .write_en          (write_enable),
     .write_column      (write_column),
-    .write_data        (sum),
+    .write_data        (written),
     .shift_read        (post_shift_read),
     .shift_read_column (post_shift_read_column),
     .shift_write       (post_shift_write),
     .shift_write_column(post_shift_write_column),
     .shift_write_data  (post_shift_write_data),
-    .bist_active       (test_active),
+    .rst_n             (rst_n),
+    .bist_en           (bist_en),
     .bist_write        (test_write),
     .bist_read         (test_read),
     .bist_addr         (test_addr),
@@ -286,17 +306,19 @@ module ldpc_part
   );
 
   // rotator
+  logic [LANES*POST_W-1:0] rotated_next;
   logic [LANES*POST_W-1:0] rotated;
 
   rotator u_rotator (
-    .clk        (clk_lanes),
-    .amount     (rotate_amount),
-    .bypass_add (bypass_add),
-    .bypass_copy(bypass_copy),
-    .read_data  (post_data),
-    .add_data   (sum),
-    .copy_data  (sum_copy),
-    .rotated    (rotated)
+    .clk         (clk_lanes),
+    .amount      (rotate_amount),
+    .bypass_add  (bypass_add),
+    .bypass_copy (bypass_copy),
+    .read_data   (post_data),
+    .add_data    (written),
+    .copy_data   (sum_copy),
+    .rotated_next(rotated_next),
+    .rotated     (rotated)
   );
 
   // v2c store
@@ -309,7 +331,8 @@ module ldpc_part
     .write_data (v2c),
     .read_en    (fifo_read),
     .read_addr  (fifo_read_addr),
-    .bist_active(test_active),
+    .rst_n      (rst_n),
+    .bist_en    (bist_en),
     .bist_write (test_write),
     .bist_read  (test_read),
     .bist_addr  (test_addr),
@@ -338,7 +361,7 @@ module ldpc_part
     .record_read_slot  (record_read_slot),
     .record_read_addr  (record_read_addr),
     .record_write      (record_write),
-    .record_write_slot (record_write_slot),
+    .record_write_word (record_write_word),
     .record_write_addr (record_write_addr),
     .record_new        (record_new),
     .record_even       (record_even),
@@ -351,7 +374,8 @@ module ldpc_part
     .shift_write_macro (check_shift_write_macro),
     .shift_write_addr  (check_shift_write_addr),
     .shift_write_data  (check_shift_write_data),
-    .bist_active       (test_active),
+    .rst_n             (rst_n),
+    .bist_en           (bist_en),
     .bist_write        (test_write),
     .bist_read         (test_read),
     .bist_addr         (test_addr),
@@ -360,45 +384,37 @@ module ldpc_part
   );
 
   // check-node lanes
-  logic [LANES*LLR_W-1:0] c2v_old;
-  logic [LANES*LLR_W-1:0] c2v_new;
-  logic [LANES*LLR_W-1:0] west_message;
+  logic [LANES*LLR_W-1:0] c2v_old_state;
+  logic [LANES*LLR_W-1:0] c2v_new_state;
   logic [LANES*LLR_W-1:0] east_message;
-  logic                   answer_zero;
-
-  // An empty column owner answers v2c = 0, which leaves the row owner's
-  // minimum at 0 so that its row passes no belief.
-  assign answer_zero = subtract_coupled && !position_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     check_lane u_lane (
-      .clk_pipe        (clk_lanes),
-      .clk_node        (clk_node),
-      .clk_final       (clk_final),
-      .clk_state       (clk_state),
-      .clk_copy        (clk_copy),
-      .record_even     (record_even[lane*RECORD_W +: RECORD_W]),
-      .record_odd      (record_odd[lane*RECORD_W +: RECORD_W]),
-      .old_odd         (old_odd),
-      .old_edge        (old_edge),
-      .c2v_old_next    (c2v_old[lane*LLR_W +: LLR_W]),
-      .posterior       (rotated[lane*POST_W +: POST_W]),
-      .subtract_coupled(subtract_coupled),
-      .answer_zero     (answer_zero),
-      .west_message    (west_message[lane*LLR_W +: LLR_W]),
-      .v2c             (v2c[lane*LLR_W +: LLR_W]),
-      .node_first      (node_first),
-      .node_coupled    (node_coupled),
-      .node_edge       (node_edge),
-      .east_message    (east_message[lane*LLR_W +: LLR_W]),
-      .record_new      (record_new[lane*RECORD_W +: RECORD_W]),
-      .c2v_new_state   (c2v_new[lane*LLR_W +: LLR_W]),
-      .fifo_v2c        (fifo_data[lane*LLR_W +: LLR_W]),
-      .add_state       (add_state),
-      .add_coupled     (add_coupled),
-      .add_edge        (add_edge),
-      .sum             (sum[lane*POST_W +: POST_W]),
-      .sum_copy        (sum_copy[lane*POST_W +: POST_W])
+      .clk_pipe      (clk_lanes),
+      .clk_node      (clk_node),
+      .clk_final     (clk_final),
+      .clk_state     (clk_state),
+      .clk_copy      (clk_copy),
+      .record_even   (record_even[lane*RECORD_W +: RECORD_W]),
+      .record_odd    (record_odd[lane*RECORD_W +: RECORD_W]),
+      .old_odd       (old_odd),
+      .old_edge      (old_edge),
+      .c2v_old_state (c2v_old_state[lane*LLR_W +: LLR_W]),
+      .posterior     (rotated[lane*POST_W +: POST_W]),
+      .v2c           (v2c[lane*LLR_W +: LLR_W]),
+      .node_first    (node_first),
+      .node_coupled  (node_coupled),
+      .node_edge     (node_edge),
+      .east_message  (east_message[lane*LLR_W +: LLR_W]),
+      .record_new    (record_new[lane*RECORD_W +: RECORD_W]),
+      .c2v_new_state (c2v_new_state[lane*LLR_W +: LLR_W]),
+      .select_state  (select_state),
+      .select_edge   (select_edge),
+      .fifo_v2c      (fifo_data[lane*LLR_W +: LLR_W]),
+      .add_state     (add_state),
+      .sum           (sum[lane*POST_W +: POST_W]),
+      .written       (written[lane*POST_W +: POST_W]),
+      .sum_copy      (sum_copy[lane*POST_W +: POST_W])
     );
   end
 
@@ -406,8 +422,9 @@ module ldpc_part
   link_east u_east (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pipeline_rst_n  (pipeline_rst_n),
     .test_enable     (scan_en),
-    .shift_start     (ctl_shift),
+    .decode_active   (decode_active),
     .shift_active    (shift_active),
     .step            (step),
     .position_valid  (position_valid),
@@ -422,10 +439,10 @@ module ldpc_part
     .tag_rotation    (tag_read_rotation),
     .message_old     (message_old),
     .message_old_row (message_old_row),
-    .c2v_old         (c2v_old),
+    .c2v_old         (c2v_old_state),
     .message_new     (message_new),
     .message_new_row (finalize_row),
-    .c2v_new         (c2v_new),
+    .c2v_new         (c2v_new_state),
     .expect_v2c      (node_coupled),
     .expect_row      (node_row),
     .east_message    (east_message),
@@ -440,8 +457,9 @@ module ldpc_part
   link_west u_west (
     .clk               (clk),
     .rst_n             (rst_n),
+    .pipeline_rst_n    (pipeline_rst_n),
     .test_enable       (scan_en),
-    .shift_start       (ctl_shift),
+    .decode_active     (decode_active),
     .shift_active      (shift_active),
     .step              (step),
     .position_valid    (position_valid),
@@ -456,12 +474,13 @@ module ldpc_part
     .tag_write_column  (tag_write_column),
     .tag_write_rotation(tag_write_rotation),
     .incoming_valid    (incoming_valid),
+    .coupled_read      (message_old),
+    .posterior_next    (rotated_next),
     .answer            (subtract_coupled),
     .answer_row        (subtract_row),
-    .v2c               (v2c),
     .expect_new        (add_coupled),
     .expect_new_row    (add_row),
-    .west_message      (west_message),
+    .coupled_sum       (coupled_sum),
     .coupled_accept    (coupled_accept),
     .west_in_data      (west_in_data),
     .west_in_valid     (west_in_valid),

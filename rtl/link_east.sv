@@ -6,8 +6,9 @@ module link_east
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    pipeline_rst_n,
   input  logic                    test_enable,
-  input  logic                    shift_start,
+  input  logic                    decode_active,
   input  logic                    shift_active,
   input  logic [5:0]              step,
   input  logic                    position_valid,
@@ -47,17 +48,18 @@ module link_east
   input  logic [TAG_W-1:0]        east_in_tag
 );
 
-  // Column 0 is read in the strobe cycle, one cycle ahead of the phase, so
-  // that it is in the column register when beat 0 is formed.
+  // Column 0 is read in the first cycle of the phase and feeds beat 0 from
+  // the macro output, a cycle before it reaches the column register. The
+  // late shift strobe reaches no macro pin this way.
   logic [4:0] out_column;
 
-  assign post_read = shift_start
-                     || (shift_active && (step == 6'd3 || (step[0] && step >= 6'd7 && step <= 6'd49)));
-  assign post_read_column = shift_start ? 5'd0 : out_column;
+  assign post_read = shift_active
+                     && (step == 6'd0 || step == 6'd3 || (step[0] && step >= 6'd7 && step <= 6'd49));
+  assign post_read_column = out_column;
 
   always_ff @(posedge clk) begin
-    if (shift_start) begin
-      out_column <= 5'd1;
+    if (!shift_active) begin
+      out_column <= '0;
     end else if (post_read) begin
       out_column <= out_column + 5'd1;
     end
@@ -69,7 +71,7 @@ module link_east
   logic [LANES*POST_W-1:0] column;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipeline_rst_n) begin
       column_load <= 1'b0;
     end else begin
       column_load <= post_read;
@@ -96,7 +98,7 @@ module link_east
   assign record_read_addr = sched_record_base(out_row) + {1'b0, out_slot};
 
   always_ff @(posedge clk) begin
-    if (shift_start) begin
+    if (!shift_active) begin
       out_row <= '0;
       out_slot <= '0;
     end else if (record_read) begin
@@ -122,10 +124,18 @@ module link_east
   assign beat = step - 6'd1;
   assign early = beat < 6'd8;
   assign unit = early ? beat[1:0] : {beat[0], 1'b0};
-  assign tag_column = beat[4:0];
+
+  // look up each column's rotation a cycle before its beat
+  logic [5:0] beat_rotation;
+
+  assign tag_column = step[4:0];
+
+  always_ff @(posedge clk) begin
+    beat_rotation <= tag_rotation;
+  end
 
   always_comb begin
-    beat_data[127:0] = column[int'(unit)*128 +: 128];
+    beat_data[127:0] = beat == 6'd0 ? post_read_data[127:0] : column[int'(unit)*128 +: 128];
     if (early) begin
       beat_data[383:128] = record_read_data;
     end else begin
@@ -164,27 +174,46 @@ module link_east
     east_out_data <= shift_load ? beat_data : message;
   end
 
+  // Qualify message valids with the decode phase. Pipeline state is reset a
+  // cycle after rst_n and must not reach the pins meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       east_out_valid <= 1'b0;
-      east_out_tag <= '0;
     end else begin
-      east_out_valid <= out_load;
-      if (shift_load) begin
-        east_out_tag <= {1'b1, position_valid, beat < 6'(COLUMNS) ? tag_rotation : 6'd0};
-      end else if (message_old) begin
-        east_out_tag <= {1'b0, position_valid, 2'd0, 1'b0, message_old_row};
-      end else if (message_new) begin
-        east_out_tag <= {1'b0, position_valid, 2'd2, 1'b0, message_new_row};
-      end
+      east_out_valid <= shift_load || ((message_old || message_new) && decode_active);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pipeline_rst_n) begin
+      east_out_tag <= '0;
+    end else if (shift_load) begin
+      east_out_tag <= {1'b1, position_valid, beat < 6'(COLUMNS) ? beat_rotation : 6'd0};
+    end else if (message_old) begin
+      east_out_tag <= {1'b0, position_valid, 2'd0, 1'b0, message_old_row};
+    end else if (message_new) begin
+      east_out_tag <= {1'b0, position_valid, 2'd2, 1'b0, message_new_row};
     end
   end
 
   assign east_message = east_in_data;
 
+`ifndef SYNTHESIS
+  // Judge only after a reset of several cycles. Every flop starts random,
+  // and the reset itself can be low by chance in the first cycles.
+  int reset_length = 0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_length <= pipeline_rst_n ? 0 : reset_length + 1;
+    if (reset_length >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // v2c answers arrive exactly in their scheduled cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n && pipeline_rst_n) begin
       assert (east_in_valid == expect_v2c)
         else $error("east_in_valid %0b where %0b was scheduled", east_in_valid, expect_v2c);
       if (expect_v2c) begin
@@ -193,5 +222,14 @@ module link_east
       end
     end
   end
+
+  // the lanes form c2v_old messages from the odd rows' records only
+  always_ff @(posedge clk) begin
+    if (reset_seen && pipeline_rst_n && message_old) begin
+      assert (message_old_row[0])
+        else $error("c2v_old message of even row %0d", message_old_row);
+    end
+  end
+`endif
 
 endmodule

@@ -15,7 +15,6 @@ module mbist_collar
   output logic [PART_MACROS-1:0]  bist_fail,
 
   // macro access
-  output logic                    test_active,
   output logic                    test_write,
   output logic                    test_read,
   output logic                    test_data,
@@ -31,6 +30,8 @@ module mbist_collar
   localparam int FIFO_MACROS = LANES * LLR_W / 64;
 
   // register the access one cycle ahead of the macros
+  logic test_active;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       test_active <= 1'b0;
@@ -77,12 +78,32 @@ module mbist_collar
     end
   end
 
+  // Each comparison is registered beside its macro and joins the sticky
+  // failures a cycle later. The failure flops can then sit at the pins with
+  // rst_n and bist_en.
+  logic                   compare_late;
+  logic [PART_MACROS-1:0] failed_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_late <= 1'b0;
+    end else begin
+      compare_late <= compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare) begin
+      failed_read <= mismatch;
+    end
+  end
+
   // sticky failures, cleared as bist_en rises
   always_ff @(posedge clk) begin
     if (!rst_n || (bist_en && !test_active)) begin
       bist_fail <= '0;
-    end else if (compare) begin
-      bist_fail <= bist_fail | mismatch;
+    end else if (compare_late) begin
+      bist_fail <= bist_fail | failed_read;
     end
   end
 

@@ -21,7 +21,8 @@ module post_mem
   input  logic [LANES*POST_W-1:0] shift_write_data,
 
   // memory test
-  input  logic                    bist_active,
+  input  logic                    rst_n,
+  input  logic                    bist_en,
   input  logic                    bist_write,
   input  logic                    bist_read,
   input  logic [5:0]              bist_addr,
@@ -37,6 +38,18 @@ module post_mem
   logic        macro_write;
   logic [5:0]  macro_write_addr;
   logic [LANES*POST_W-1:0] macro_write_data;
+
+  // Each memory registers its own BIST select from the port, in step with
+  // the collar, so the select tree stays beside its macros.
+  logic bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+    end
+  end
 
   // select port owners
   always_comb begin

@@ -10,13 +10,13 @@ module rotator
   input  logic [LANES*POST_W-1:0] read_data,
   input  logic [LANES*POST_W-1:0] add_data,
   input  logic [LANES*POST_W-1:0] copy_data,
+  output logic [LANES*POST_W-1:0] rotated_next,
   output logic [LANES*POST_W-1:0] rotated
 );
 
   logic [LANES*POST_W-1:0] source;
   logic [LANES*POST_W-1:0] coarse_next;
   logic [LANES*POST_W-1:0] coarse;
-  logic [LANES*POST_W-1:0] fine_next;
   logic [2:0]              fine_amount;
 
   // select read data or a bypassed posterior
@@ -47,16 +47,16 @@ module rotator
 
   // rotate left by 4, 2 and 1 lanes
   always_comb begin
-    fine_next = coarse;
+    rotated_next = coarse;
     for (int level = 2; level >= 0; level--) begin
       if (fine_amount[level]) begin
-        fine_next = rotate_left(fine_next, level);
+        rotated_next = rotate_left(rotated_next, level);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    rotated <= fine_next;
+    rotated <= rotated_next;
   end
 
   // lane i takes lane i + 2^level

@@ -13,7 +13,8 @@ module v2c_fifo
   input  logic [5:0]             read_addr,
 
   // memory test
-  input  logic                   bist_active,
+  input  logic                   rst_n,
+  input  logic                   bist_en,
   input  logic                   bist_write,
   input  logic                   bist_read,
   input  logic [5:0]             bist_addr,
@@ -29,6 +30,18 @@ module v2c_fifo
   logic                   macro_write;
   logic [5:0]             macro_write_addr;
   logic [LANES*LLR_W-1:0] macro_write_data;
+
+  // Each memory registers its own BIST select from the port, in step with
+  // the collar, so the select tree stays beside its macros.
+  logic bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+    end
+  end
 
   assign macro_read = bist_active ? bist_read : read_en;
   assign macro_read_addr = bist_active ? bist_addr : read_addr;
