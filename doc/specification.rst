@@ -349,13 +349,14 @@ Partition
      - BIST access and compare for the 16 macros
 
 ``LANES`` in ``ldpc_pkg`` is 64. The partition is hardened, so ``LANES`` is
-never overridden on an instance. The first synthesis gave about 56,800
-cells and 11,500 flip-flops for the partition, twice the plan's estimate,
-because the per-check state (two record registers, the check-node and
+never overridden on an instance. The partition synthesizes to about 82,000
+cells with 11,500 flip-flops (13,300 after the changes for placed timing),
+three times the plan's estimate, because the per-check state (two record registers, the check-node and
 finalization registers, 5,100 flip-flops) and the link buffers were not in
-it. That state does not shrink with fewer lanes: at 32 lanes the partition
-was estimated at about 41,000 cells and the engine at about 180,000, still
-well above the plan's 128,000, while the slot would grow to about 160 cycles
+it, and the mapping for speed adds buffers. That state does not shrink
+with fewer lanes: at 32 lanes the partition was estimated at about 60% of
+its size and the engine at about 250,000 cells, still well above the plan's
+128,000, while the slot would grow to about 160 cycles
 and miss the 120-cycle target. The design therefore keeps 64 lanes, and the
 RTL supports no other value.
 

@@ -7,32 +7,32 @@ positions, one in each of four copies of the hardened partition `ldpc_part`.
 It runs layered offset min-sum at 1.125 GHz in ASAP7 and takes one 1,408-bit
 position every 116 cycles, about 13.7 Gb/s of coded data.
 
-![ldpc_part after global placement](runs/ldpc_part_place_p05.png)
+![ldpc_part after global placement](runs/ldpc_part_place_p06.png)
 
-`ldpc_part` after global placement (run p05): register files in columns at
+`ldpc_part` after global placement (run p06): register files in columns at
 the west and east edges, check memories in the south corners, the 64 check
 lanes (green), the rotator (yellow), the west and east links (orange, cyan)
 and the check memories' record logic (pink).
 
 **The design is not signed off.** It has reached global placement at the
 partition only; the engine has no placed database yet, and no level has been
-routed. The figures below come from commit `37b8206` unless a row names
-another run.
+routed. The figures below come from commit `f4125e8` and its clean-clone CI run
+unless a row names another source.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS -291.5 ps at global placement (worst path: `ctl_shift` into the posterior read address) | run p05 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS -102.3 ps, TNS -2.5 ns at global placement (worst paths: link output registers to their pins) | run p06 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass | `signoff --only bench`, both levels |
 | Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | clean-clone CI run |
-| Partition utilization | 53% | 52.9% before placement repair, 54.7% after | run p05 |
-| Partition shape | about 1.3:1, links west and east | core 157.9 x 206.3 um (1.31) | run p05 |
+| Partition utilization | 53% | 52.6% before placement repair, 53.5% after | run p06 |
+| Partition shape | about 1.3:1, links west and east | core 163.1 x 214.9 um (1.32) | run p06 |
 | SLVT share | at most 32% of cells | 18.5% (partition), 16.7% (engine), synthesis | first synthesis |
-| Scan chains | at most 1,000 flops, within 5% | 64 chains of 179 to 180 flops a partition segment | run p05 |
+| Scan chains | at most 1,000 flops, within 5% | 64 chains of 208 to 209 flops a partition segment, about 890 a whole chain | run p06 |
 | Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
-| Size | about 128,000 cells, 68 macros | 4 x 82,719 + 26,261 cells, 68 macros | synthesis and scan stage |
+| Size | about 128,000 cells, 68 macros | 4 x 89,366 + 26,261 cells, 68 macros | scan stage (p06), engine synthesis |
 | Hold, IR, shift IR, DRC, LVS | see the specification | not measured | not routed |
 
 ## Status
@@ -45,10 +45,9 @@ floorplan check; the four-state reset check; mutants above both bars.
 
 Open, each listed in `signoff/pending`:
 
-- Partition timing at placement misses the -44 ps target (-291.5 ps in
-  p05). The worst paths are the unregistered `ctl_` strobes, the link ports
-  and sequencer control fanned out to the lanes; RTL changes for them
-  reached -99 ps in trial placements but are not in this commit.
+- Partition timing at placement misses the -44 ps target (-102.3 ps in
+  p06, from -291.5 ps before the RTL's timing changes). The worst paths are
+  the link output registers, placed near the lanes instead of at their edge.
 - The engine's detailed placement fails in the west column (DPL-0017), so
   the engine has no placed database.
 - The shift delay line has no trim, so the 1 ns phase spacing holds only at
