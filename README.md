@@ -26,7 +26,7 @@ unless a row names another source.
 | Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS -102.3 ps, TNS -2.5 ns at global placement (worst paths: link output registers to their pins) | run p06 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass | `signoff --only bench`, both levels |
-| Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | clean-clone CI run |
+| Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 18 of 20, partition 28 of 30 and 20 of 20 | clean-clone CI run of f4125e8 |
 | Partition utilization | 53% | 52.6% before placement repair, 53.5% after | run p06 |
 | Partition shape | about 1.3:1, links west and east | core 163.1 x 214.9 um (1.32) | run p06 |
 | SLVT share | at most 32% of cells | 18.5% (partition), 16.7% (engine), synthesis | first synthesis |
