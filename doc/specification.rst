@@ -344,7 +344,7 @@ Partition
    * - ``check_mem``
      - two ``ram_sp_64x256``, even and odd rows, double-buffered by address half
    * - ``link_west``, ``link_east``
-     - shift stream gearboxes and coupled-edge message registers
+     - shift stream gearboxes and coupled-edge message registers; ``link_west`` also forms the column owner's coupled v2c and updated posterior beside the west pins
    * - ``mbist_collar``
      - BIST access and compare for the 16 macros
 

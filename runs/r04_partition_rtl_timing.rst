@@ -5,16 +5,26 @@ Runs p02 and p05 showed that the partition's worst paths are in the RTL:
 the ``ctl_`` strobes entered the posterior read address and the sequencer
 without a register, sequencer control fanned out to all 64 lanes in the
 cycle it was used, and the link answers left from registers in the middle
-of the partition. The RTL of commit f4125e8 changes, with every port cycle
-of the specification kept:
+of the partition. The RTL of commit f4125e8 changes, with every port cycle of the
+specification kept (its commit message describes the changes wrongly; this
+list is the correct one):
 
-- ``ctl_decode``, ``ctl_shift`` and ``rst_n`` are registered at the boundary,
-  and the outgoing first column is read from the registered strobe.
-- Sequencer control for the lanes (add position and row, token valid) is
-  decoded a cycle earlier and registered in copies for groups of lanes.
-- The v2c answers and the c2v messages leave from edge registers that
-  drive only their port.
-- The RTL assertions judge only after the logic has been reset.
+- ``ctl_shift`` no longer drives the posterior read address: column 0 is
+  read in shift cycle 0 from a counter that rests at 0, and the strobes
+  reach only the phase-control flops.
+- Pipeline state is reset from a registered copy of ``rst_n``, and message
+  valids are qualified with the decode phase.
+- The column owner's coupled subtract and add moved from the lanes into
+  ``link_west``, beside the west pins, with the posterior copied there a
+  cycle early and a dedicated answer register driving the pins.
+- c2v_new is selected a cycle ahead into a lane register, and the issue
+  column, shift and state, the record-write controls, the west link's wide
+  selects and each memory's BIST select are registered.
+- The RTL assertions judge only after a reset of several cycles.
+
+The partition gained 1,855 flops (11,488 to 13,343) and about 6% of cell
+area; most of the flops are the west link's posterior copy, coupled sum and
+answer register.
 
 Trial placements of the intermediate RTL, each with the flow of commit
 37b8206 at SS with 5% OCV and 27 ps of uncertainty:
@@ -75,8 +85,10 @@ and the clean-clone CI run of that commit placed it as p06:
      - -2.5 ns
      - 92,496
 
-TNS fell 32 times. What is left is the output side of the links: the edge
-registers are placed near the lanes rather than at the east and west edges,
+TNS fell 32 times. Every register-to-register and input path passes; the
+tightest internal path has 20.9 ps. What is left is the output side of the
+links and two scan-chain ends: the registers drive only their pins, but
+they are placed 40 to 100 um from them,
 so each crosses about 60 to 80 um to its pin inside the 28% share of the
 cycle that the port budget gives the sender. Placing the link registers at
 their edge (a fence or placement guide for the link units), or a larger
