@@ -202,3 +202,115 @@ proc join_fences {} {
     puts "Joined $joined new cells to their fences"
   }
 }
+
+# The register behind each output port that matches one of the patterns,
+# with the single-input cells between them, nearest the port first. Empty
+# when the port is not driven from a register through such cells.
+proc port_register_path {bterm} {
+  set net [$bterm getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    lappend path $inst
+    if {[$master isSequential]} {
+      return $path
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {}
+}
+
+# Put the registers that drive the output ports matching the patterns beside
+# their pins, in the rows nearest each pin, and hold them there (FIRM)
+# through global placement, which otherwise leaves them by their fan-in,
+# far from the pins. The legalizer moves them by a few um at most once
+# release_port_registers has freed them. Returns the held instances.
+proc place_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set inset [um_block 1.0]
+  set occupied [dict create]
+  set held {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set path [port_register_path $bterm]
+    if {[llength $path] == 0} {
+      continue
+    }
+    incr ports
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]}]
+    set row [expr {int(($pin_y - [$core yMin]) / $row_height)}]
+    set width 0
+    foreach inst $path {
+      incr width [[$inst getMaster] getWidth]
+    }
+
+    # nearest row with room, each row filling from the edge inwards
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set candidate [expr {$row + $offset}]
+      set key "$west,$candidate"
+      set used [expr {[dict exists $occupied $key] ? [dict get $occupied $key] : 0}]
+      if {$used + $width < [um_block 4.0]} {
+        break
+      }
+    }
+    dict set occupied $key [expr {$used + $width}]
+    set y [expr {[$core yMin] + $candidate * $row_height}]
+    set x [expr {$west ? [$core xMin] + $inset + $used : [$core xMax] - $inset - $used}]
+    foreach inst $path {
+      set cell_width [[$inst getMaster] getWidth]
+      if {$west} {
+        $inst setLocation $x $y
+        incr x $cell_width
+      } else {
+        incr x -$cell_width
+        $inst setLocation $x $y
+      }
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "FIGURE port_registers ports $ports cells [llength $held]"
+  return $held
+}
+
+proc release_port_registers {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -1,6 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 load_stage $build/3_1_scan.odb
 set block [ord::get_db_block]
@@ -9,6 +10,10 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 unset_dont_use {SDFH*}
 set_global_routing_layer_adjustment [setting min_routing_layer]-[setting max_routing_layer] 0.25
+
+# The registers behind the link outputs stand beside their pins: placed by
+# their fan-in, they were 40 to 100 um away and missed the port budget.
+set held [place_port_registers [setting port_registers]]
 
 # place
 set options [list -density [setting place_density]]
@@ -19,6 +24,11 @@ if {[setting routability_driven]} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+release_port_registers $held
+
+# Stitch the chains again from the placed flops, so that each chain's ends
+# lie beside the scan pins
+restitch_chains $build/scan/chains.txt
 
 # release the control trees built at the scan stage
 foreach net [$block getNets] {
@@ -45,6 +55,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 estimate_parasitics -placement
 repair_design
+if {[setting repair_timing]} {
+  repair_timing -setup -skip_pin_swap -max_passes 4
+}
 join_fences
 
 # legalize, and tie the new cells to the supplies

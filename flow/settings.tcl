@@ -43,11 +43,13 @@ namespace eval ldpc_part {
   variable place_density 0.62
   variable timing_driven 1
   variable routability_driven 0
+  variable port_registers {west_out_* east_out_*}
+  variable repair_timing 1
 }
 
 namespace eval ldpc_engine {
   # floorplan
-  variable west_column 45.0
+  variable west_column 70.0
   variable east_column 25.0
   variable south_strip 35.0
   variable north_margin 10.0
@@ -92,4 +94,6 @@ namespace eval ldpc_engine {
   variable place_density 0.55
   variable timing_driven 0
   variable routability_driven 0
+  variable port_registers {}
+  variable repair_timing 0
 }

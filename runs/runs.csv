@@ -8,3 +8,4 @@ e02,2026-12-20,37b8206,ldpc_engine,global_place,,,,,,,,detailed placement stops 
 p05,2026-12-20,37b8206,ldpc_part,global_place,-0.292,-80.9,,not routed,,11423,89025,clean-clone CI run; worst path ctl_shift into the post_mem read address as in p02; 64 chains of 179 to 180 flops
 p06,2026-12-20,f4125e8,ldpc_part,global_place,-0.102,-2.5,,not routed,,12347,92496,clean-clone CI run; worst paths link output registers to their pins; 64 chains of 208 to 209 flops a segment
 e03,2026-12-20,37b8206,ldpc_engine,detailed_place,,,,,,,,trial on e02's database with fences removed and displacement 3000 x 600 sites: cells placed but taps overlapped (DPL-0033); see r03
+p07,2026-12-20,(this commit),ldpc_part,global_place,-0.001,-0.001,,not routed,,12278,92164,link output registers held at their pins; chains stitched again after placement; repair_timing; see r05
