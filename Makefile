@@ -28,6 +28,7 @@ bench-part:
 	signoff run signoff/ldpc_part.toml --only lock,design,bench --out build/signoff_ci/ldpc_part
 
 include flow/flow.mk
+include flow/test_clock.mk
 
 # own checks
 model-selftest:
@@ -48,16 +49,17 @@ checks-fail:
 	! scripts/run_xcheck.sh +no_reset > build/xcheck_bad.log 2>&1
 	@echo "checks-fail: Vt mix over the SLVT limit"
 	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_over.v
+	$(MAKE) phase-spacing-fail
 	@echo "checks-fail: all bad inputs rejected"
 
 # sign-off groups of every landing
 SIGNOFF_J ?= $(THREADS)
 
 signoff-function-engine:
-	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff_ci/ldpc_engine
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ldpc_engine
 
 signoff-function-part:
-	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff_ci/ldpc_part
+	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ldpc_part
 
 early-part: part-place
 	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --early build/ldpc_part/3_2_place.odb --out build/signoff_ci/ldpc_part_early
@@ -65,5 +67,5 @@ early-part: part-place
 early-engine: engine-synth
 	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --early build/ldpc_engine/synth/1_synth.v --out build/signoff_ci/ldpc_engine_early
 
-test: code model-selftest generated xcheck checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine
+test: code model-selftest generated xcheck checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine phase-spacing
 	@echo "test: every step passed"

@@ -6,8 +6,12 @@ create_clock -name clk_test -period 5000 -waveform {0 2500} [get_ports clk_test]
 # select the test clock for every register
 set_case_analysis 1 [get_ports test_mode]
 
-# shift the chains on the delayed phases
-set_case_analysis 1 [get_ports scan_en]
+# Hold the test muxes on the delay line at their select pins, not at
+# scan_en. With a constant enable, an ICG of this Liberty keeps only its
+# falling arc from CLK to GCLK, so no rising edge would reach phases 1 to 4
+# or a gated register.
+set_case_analysis 1 [get_pins u_test_clock_unit/g_part*.u_test_mux/u_invert/A]
+set_case_analysis 1 [get_pins u_test_clock_unit/g_part*.u_test_mux/u_mux/B2]
 
 # set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,3 +38,13 @@ set_false_path -through $level_inputs
 
 # cut the functional pins out of the partitions
 set_false_path -through $level_outputs
+
+# scan_en changes only after two test cycles with clk_test held low, and the
+# clock stays low for at least one more cycle after the change. It is bound
+# to that cycle, without a hold check.
+
+# bound scan_en to one test cycle
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]
+
+# drop the hold check of scan_en
+set_false_path -hold -from [get_ports scan_en]

@@ -97,8 +97,8 @@ that covers the row and its result so far.
    * - 16
      - With a 1.25 ns step phase 4 coincides with the next phase 0, and at SS phase 3 is 0.5 ns before it; at FF the steps are 0.73 ns. The tester supply needs 1 ns between edges, which no hold or IR check measures.
      - serious
-     - A static trim of the delay line, held outside the scan chains, sets each step to 1 ns on the die under test; a script checks the spacing of all five phases modulo 5 ns with the matching trim at each corner.
-     - Not built yet: the delay line has no trim so far, and the spacing script does not exist. Listed as open.
+     - No trim was built. The line is sized for 1.0 ns a step at TT (17 cells in the first step, 18 in the others), and the specification gives the steps at SS and FF. No fixed line gives 1 ns between every pair of edges at all corners.
+     - ``scripts/check_phase_spacing.tcl`` (``make phase-spacing``) on the synthesized engine at SS, TT and FF passes. The TT steps are 0.977 to 0.998 ns, within the 28 ps tolerance, and every lockup and return window is positive, the smallest being the return hold at FF (49 ps). The closest edges are 0.54 ns apart at SS and 0.71 ns at FF, so the row stays open. The check refuses the earlier line of 17 cells a step (``tests/cases/test_clock_short_line.v``).
    * - 17
      - ``reset_sync`` asserts its output asynchronously into synchronous-reset logic, so flops near live ports can go metastable and see the reset in different cycles.
      - serious

@@ -447,15 +447,94 @@ their launching phase is low. ``SCAN_CHAINS`` in ``ldpc_pkg`` gives the number
 of chains. Each chain holds at most 1,000 flip-flops, and the chains are
 within 5% of each other.
 
+The test clock phases come from a line of ``HB4xp67`` delay cells behind
+the clock gate ``u_line_gate`` in ``test_clock_unit``. The first step has 17
+cells, because the gate and the test mux add about one cell's delay to it,
+and each later step has 18. The line has no trim. It is sized for 1.0 ns a
+step at TT, and the step must be within 28 ps of 1.0 ns there, which is half
+the delay of one cell and as close as whole cells allow. At the other
+corners the step follows the cells. The table gives the phases' rising
+edges where they enter the levels' mode muxes, taken from the synthesized
+engine, which has no wires and no clock trees yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Step 1
+     - Steps 2 to 4
+     - Phase 4
+     - Closest rising edges
+   * - SS
+     - 1.461 ns
+     - 1.479 to 1.492 ns
+     - 5.933 ns
+     - 0.537 ns
+   * - TT
+     - 0.977 ns
+     - 0.989 to 0.998 ns
+     - 3.969 ns
+     - 0.977 ns
+   * - FF
+     - 0.712 ns
+     - 0.722 to 0.728 ns
+     - 2.894 ns
+     - 0.712 ns
+
+The 1 ns between edges that the tester supply needs therefore holds at TT
+only. At SS phase 3 rises 0.55 ns before the next phase 0, and phase 4
+0.54 ns before the next phase 1. No fixed line can do better, because five
+edges fit into the 5 ns cycle 1 ns apart only if every step is exactly
+1 ns.
+
+Falls pass the line more slowly than rises, so each later phase stays high
+longer (phase 4 for 4.1 ns of the cycle at SS). The last delayed edge, the
+fall of phase 4, comes 10.1 ns after the rising edge of ``clk_test`` at SS.
+This is why ``scan_en`` waits for two test cycles with the clock held low.
+The clock must then stay low for at least one more test cycle after
+``scan_en`` changes. Shift timing bounds ``scan_en`` to that cycle and
+drops its hold checks.
+
+A lockup latch is clocked by the phase that launches into it. Phase p must
+rise before phase p-1 falls, and the latch output must reach the next
+rising edge of phase p. The chains' return from ``u_part3`` is taken on the
+falling edge of phase 0, so phase 4 must rise between that edge and the
+next one. These windows, taken at the mode muxes with the 5% derate over
+the whole clock path and the hold and setup uncertainty, must not be
+negative at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - SS
+     - TT
+     - FF
+   * - lockup hold, smallest
+     - 0.955 ns
+     - 1.464 ns
+     - 1.726 ns
+   * - lockup setup, smallest
+     - 1.673 ns
+     - 2.120 ns
+     - 2.351 ns
+   * - return hold
+     - 2.650 ns
+     - 0.969 ns
+     - 0.049 ns
+   * - return setup
+     - 1.250 ns
+     - 3.311 ns
+     - 4.438 ns
+
+The return's hold at FF is the smallest window. The clock tree of ``u_part3`` and
+the clock-to-output of its last flops add to it, and the engine's tree to
+its falling-edge registers takes from it. Shift timing after the clock tree
+checks the whole path, and placement adds a few picoseconds of wire to each
+cell of the line. You run the check with ``make phase-spacing``.
+
 Memory BIST runs March C- on all 68 macros in parallel from a common address
 counter and data background. It is started and read over AHB.
-
-Because the delay cells vary with the corner, the required 1 ns between
-phase edges holds only at the typical corner. The delay line therefore gets
-a static trim that selects, for each step, the tap nearest 1.0 ns on the die
-under test. The trim is written over AHB before test mode is entered and is
-held in registers outside the scan chains. The phase spacing of all five
-phases, taken modulo 5 ns, is checked at SS and FF with the matching trim.
 
 Floorplan
 ---------

@@ -17,11 +17,12 @@ module test_clock_unit
   input  logic [3:0][SCAN_CHAINS-1:0]       partition_scan_out
 );
 
-  // HB4xp67 rises in 58.8 ps at the typical corner, so 17 cells give
-  // 1.0 ns a step (1.5 ns at SS, 0.72 ns at FF). Falls take 71.5 ps a cell,
-  // which widens each later phase's high time and only opens the lockup
-  // windows further.
-  localparam int STEP_CELLS = 17;
+  // HB4xp67 rises in about 55 ps a cell in the line at TT, so a step of 18
+  // cells gives 1.0 ns. The first step has one cell less, because the clock
+  // gate and the test mux add about one cell's delay to it. Falls are slower
+  // than rises, so each later phase stays high longer.
+  localparam int STEP_CELLS = 18;
+  localparam int FIRST_STEP_CELLS = 17;
 
   logic                    shift_mode;
   logic                    line_clk;
@@ -58,18 +59,20 @@ module test_clock_unit
   assign tap[0] = line_clk;
 
   for (genvar step = 1; step <= 4; step++) begin : g_step
-    logic [STEP_CELLS:0] node;
+    localparam int CELLS = (step == 1) ? FIRST_STEP_CELLS : STEP_CELLS;
+
+    logic [CELLS:0] node;
 
     assign node[0] = tap[step-1];
 
-    for (genvar index = 0; index < STEP_CELLS; index++) begin : g_cell
+    for (genvar index = 0; index < CELLS; index++) begin : g_cell
       delay_cell u_delay (
         .in (node[index]),
         .out(node[index+1])
       );
     end
 
-    assign tap[step] = node[STEP_CELLS];
+    assign tap[step] = node[CELLS];
   end
 
   // select each partition's clock

@@ -107,3 +107,12 @@ reason = "address, direction and write data are held while the request is high, 
 what = "latch"
 names = ["u_test_clock_unit/g_lockup*"]
 reason = "lockup latches hold each chain's bit across the phase step between two levels in shift"
+
+# Coverage points that no input reaches. The hold arms of the phase counters
+# in llr_ingress and decision_egress and the stall hold of part_sequencer are
+# not reached either, but an exclusion by their text would also take live
+# code, so they stay in uncovered.txt.
+[[coverage.exclude]]
+module = "rotator"
+text = ["if (bypass_add) begin"]
+reason = "the schedule reads each state column at least 7 cycles after its previous read, so the hazard unit always bypasses from the copy register and never from the add register"

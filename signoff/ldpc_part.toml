@@ -86,3 +86,11 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_out*"
 output_pct = [0, 75]
 load_ff = 7
+
+# Coverage points that no input reaches. The stall hold of part_sequencer is
+# not reached either, but an exclusion by its text would also take the live
+# phase control, so it stays in uncovered.txt.
+[[coverage.exclude]]
+module = "rotator"
+text = ["if (bypass_add) begin"]
+reason = "the schedule reads each state column at least 7 cycles after its previous read, so the hazard unit always bypasses from the copy register and never from the add register"
