@@ -6,14 +6,23 @@ create_clock -name clk_core -period 888.9 -waveform {0 444.45} [get_ports clk_co
 # clock the AHB-Lite slave
 create_clock -name clk_fabric -period 2500 -waveform {0 1250} [get_ports clk_fabric]
 
-# Sign-off holds the mode pins low in func. The flow leaves them free, so
-# that the scan paths get hold repair along with the functional ones.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # switch test mode off
-  set_case_analysis 0 [get_ports test_mode]
+# switch test mode off
+set_case_analysis 0 [get_ports test_mode]
 
+# Sign-off holds scan_en low in func. The flow leaves it free, so that the
+# scan paths get hold repair along with the functional ones, and bounds it
+# to one test cycle as shift does, because the tester changes it only while
+# the clocks are held.
+if {[info exists ::env(SIGNOFF_MODE)]} {
   # switch scan enable off
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # bound scan_en to one test cycle
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]
+
+  # Scan data enters only in shift, so the flow bounds it to one test cycle
+  # too. Sign-off times it in shift.
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
 }
 
 # The test clock pin is held low outside the test modes, and the clock
@@ -74,6 +83,10 @@ set_input_delay {*}$core_outside -min 0 $mode_inputs
 # Both resets are asynchronous and reach the logic through two-flop
 # synchronizers in each clock domain.
 set resets [get_ports {rst_core_n rst_fabric_n}]
+
+# give the resets an arrival, so that the bound below applies
+set_input_delay {*}$core_outside -max 0 $resets
+set_input_delay {*}$core_outside -min 0 $resets
 
 # bound the resets to one core cycle
 set_max_delay -ignore_clock_latency 888.9 -from $resets

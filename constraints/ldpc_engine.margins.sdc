@@ -15,3 +15,8 @@ set_timing_derate -late -net_delay 1.05
 set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# The partitions' timing views carry no transition limit on their pins, so
+# the cells' own limit is set on the whole design, and wires across the
+# engine to them get repeaters.
+set_max_transition 320 [current_design]

@@ -13,7 +13,7 @@ set_input_delay {*}$test_outside -min 0 $test_inputs
 set_output_delay {*}$test_outside -max 1250 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
 
-# give the mode pins a delay too, although case analysis holds them
+# give the mode pins a delay too; case analysis holds test_mode
 set mode_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_outside -max 1250 $mode_inputs
 set_input_delay {*}$test_outside -min 0 $mode_inputs

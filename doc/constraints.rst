@@ -195,34 +195,42 @@ Test clock phases
 Phase 0 is ``clk_test`` itself, through ``u_core_mux`` and ``u_fabric_mux`` of
 ``test_clock_unit``, and clocks the engine's registers and the entry lockup
 latches. Phases 1 to 4 come from a delay line behind the clock gate
-``u_line_gate``, which is open only in shift. Each step is 17 ``HB4xp67``
-cells, and tap p reaches ``u_part(p-1)`` through ``u_test_mux`` and
-``u_mode_mux``. The SDC creates no generated clocks for the phases. The
-multiplexers' selects and the gate's enable come straight from the mode
-pins, which case analysis holds, so only one clock passes each multiplexer
-and no enable register adds to a latency. The timer propagates ``clk_test``
-through the line, so every phase is a latency of the same clock and follows
-the real delay at each corner.
+``u_line_gate``, which is open only in shift. The first step is 17
+``HB4xp67`` cells and the others 18, and tap p reaches ``u_part(p-1)``
+through ``u_test_mux`` and ``u_mode_mux``. The SDC creates no generated
+clocks for the phases. The multiplexers' selects come straight from the mode
+pins, so only one clock passes each multiplexer and no enable register adds
+to a latency. The timer propagates ``clk_test`` through the line, so every
+phase is a latency of the same clock and follows the real delay at each
+corner.
 
-The table gives the delay from the gate to tap p through one multiplexer,
-taken from the cells' Liberty with a 2 fF load. It is an estimate until the
-layout is extracted.
+In shift, case analysis holds ``test_mode`` and the test multiplexers'
+select pins, not ``scan_en``. An ASAP7 ICG whose enable is constant keeps
+only its falling arc from CLK to GCLK in the timer, so with ``scan_en`` held
+no rising edge would reach phases 1 to 4 or any gated register.
+``scan_en`` is bound to one test cycle by ``set_max_delay`` without a hold
+check, because the tester changes it only while ``clk_test`` is held low
+(see the specification's Test section).
+
+The table gives the steps measured by ``scripts/check_phase_spacing.tcl``
+(``make phase-spacing``) on the synthesized engine, without wires or clock
+trees. They are estimates until the layout is extracted.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Step, rising
-     - Tap 4, rising
-     - Tap 4, falling
+     - Step 1
+     - Steps 2 to 4
    * - SS
-     - 1.41 ns
-     - 5.67 ns
-     - 7.25 ns
+     - 1.461 ns
+     - 1.479 to 1.492 ns
+   * - TT
+     - 0.977 ns
+     - 0.989 to 0.998 ns
    * - FF
-     - 0.69 ns
-     - 2.77 ns
-     - 3.26 ns
+     - 0.712 ns
+     - 0.722 to 0.728 ns
 
 Falling edges take longer than rising ones, so each later phase stays high
 longer, which only widens the lockup windows.
@@ -236,10 +244,12 @@ cut.
 
 The chain's return from ``u_part3`` is captured by registers on the falling
 edge of phase 0. Phase 4 rises after the falling edge at 2.5 ns at every
-corner, so the capturing edge is the one at 7.5 ns. At FF the return's hold
-against the 2.5 ns edge has only about 0.25 ns before on-chip variation,
-since the line gives 2.77 ns there and the tree of ``u_part3`` adds to it
-while that of the engine's falling-edge registers takes away.
+corner, so the capturing edge is the one at 7.5 ns. At FF phase 4 rises
+2.89 ns after phase 0, and the return's hold against the 2.5 ns edge keeps
+49 ps after derate and uncertainty (``make phase-spacing``). The tree of
+``u_part3`` adds to that margin, and that of the engine's falling-edge
+registers takes from it, so the figure is checked again by the shift timing
+after the trees are built.
 
 In capture ``scan_en`` is low, ``u_test_mux`` selects ``clk_test`` and every
 level shares one edge.
@@ -275,9 +285,13 @@ Exceptions
      - The register handshake crosses through two-flop synchronizers, and its address, data and read data are held while the synchronized request or acknowledge is seen. The bound keeps a held word settled before its control arrives. It is written between the clocks, so that it also covers scan paths that join the two domains in one chain, which func never uses.
      - crossing schemes ``synchroniser`` and ``qualified``, and the bench runs with a reset during an AHB wait state
    * - shift
-     - case analysis ``test_mode`` = 1 and ``scan_en`` = 1
-     - scan shift
+     - case analysis ``test_mode`` = 1, and at the engine the test multiplexers' selects = 1 in place of ``scan_en`` (the partition holds ``scan_en`` = 1)
+     - scan shift. A constant ``scan_en`` would leave every ASAP7 ICG without its rising arc in the timer.
      -
+   * - shift
+     - ``set_max_delay -ignore_clock_latency`` 5,000 ps and ``set_false_path -hold`` from ``scan_en`` at the engine
+     - The tester changes ``scan_en`` only after two test cycles with ``clk_test`` held low, and holds the clock low for one more cycle after the change.
+     - scan shift simulation, load, capture and unload
    * - shift
      - ``set_multicycle_path -setup 2`` through ``u_part3/scan_out``
      - The return is captured on the falling edge at 7.5 ns. The hold check then lies at 2.5 ns, where phase 4 must not yet have risen.

@@ -412,7 +412,10 @@ cycles of the slower clock.
   it falls. The window empties, the ingress and egress buffers are cleared,
   ``llr_ready`` and ``dec_valid`` stay low, and a ``dec_`` position in progress
   is cut off without ``dec_last``. The posterior, check and buffer memories
-  are not reset; the valid bits mask them.
+  are not reset; the valid bits mask them. The egress sits at the far end of
+  the engine and registers the reset once more, so it enters and leaves
+  reset one cycle after the other units (three to four cycles after the
+  pin falls).
 - ``rst_fabric_n`` resets the AHB slave and the fabric-side registers.
 - Both halves of the register handshake are held in reset while either
   domain is in reset, so no request survives a reset of either side.
@@ -551,16 +554,20 @@ their pin edge (west in R0) facing the lanes, and the two check memories
 sit in the south corners beside the services pins. Macros keep R0 or MY.
 Over the macros only M5 and M6 are free for routing.
 
-The engine is about 640 x 205 um: a 45 um west column (``llr_ingress`` with
+The engine is about 843 x 268 um: a 70 um west column (``llr_ingress`` with
 its two 64x256 macros, ``ahb_regs`` under the north pins), ``u_part0`` to
 ``u_part3`` with 12 um channels (33 um between ``u_part1`` and ``u_part2``), a
-25 um east column (``decision_egress``) and a 35 um south strip
+60 um east column (``decision_egress``) and a 35 um south strip
 (``window_ctrl``, ``mbist_ctrl``, ``test_clock_unit``, ``reset_sync``). The
 monitor's keep-out is 25 x 25 um in the channel between ``u_part1`` and
 ``u_part2``, with its south edge 130 um above the partitions' south edge,
 and only M8 and M9 cross it. LLR pins are on the west edge, decision pins on
 the east, AHB pins on the north, and clocks, resets and test pins on the
-south.
+south. The columns are wider than the first estimate of 45 and 25 um. At
+45 um the ingress logic had a 10 um strip beside its memories' pins and
+could not be legalized, and the egress (about 2,200 um2 of logic, with its
+64-lane rotator and state columns) had paths running the length of a 25 um
+column.
 
 The register-file macros have a 50 ps hold time at every input in their
 typical-only Liberty. Their clock pins are fed about 50 ps before the

@@ -314,3 +314,26 @@ proc release_port_registers {held} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Fences guide global placement only. The legalizer keeps every cell without
+# a group out of every fence, and the engine's fences cover its whole rim, so
+# repair buffers on the long nets across the partitions found no row within
+# reach (DPL-0036).
+proc release_fences {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+    incr released
+  }
+  if {$released > 0} {
+    puts "Released $released fences after global placement"
+  }
+}

@@ -122,28 +122,23 @@ $(PART_BUILD)/views/ldpc_part.lef: $(PART_BUILD)/sig/views
 
 $(PART_VIEWS_LIBS): $(PART_BUILD)/views/ldpc_part.lef
 
-# layout pictures of the placed levels
-kit_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,$(1),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-PART_IMAGE_LEFS = $(call kit_lefs,fakeregfile_64x64 fakeram7_64x256)
-ENGINE_IMAGE_LEFS = $(call kit_lefs,fakeram7_64x256 fakeram7_64x28) $(PART_BUILD)/views/ldpc_part.lef
-
-# $(1) level, $(2) LEF files
+# layout pictures of the placed levels, cells coloured by unit
+# $(1) level
 define image_stage
 	@echo "Drawing the placed $(1)"
-	cd $(FLOW_ROOT) && echo "read_db $(FLOW_BUILD)/$(1)/3_2_place.odb; write_def $(FLOW_BUILD)/$(1)/3_2_place.def" \
-	  | openroad -no_init -exit > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
-	cd $(FLOW_ROOT) && klayout -b -r $(FLOW_DIR)/layout_image.py -rd def_file=$(FLOW_BUILD)/$(1)/3_2_place.def \
-	  -rd png_file=$(FLOW_BUILD)/$(1)/reports/3_2_place.png -rd lefs="$(2)" \
-	  >> $(FLOW_BUILD)/$(1)/logs/image.log 2>&1 || { tail -5 $(FLOW_BUILD)/$(1)/logs/image.log; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/$(1)/reports
+	cd $(FLOW_ROOT) && PICTURE_ODB=$(FLOW_BUILD)/$(1)/3_2_place.odb PICTURE_TSV=$(FLOW_BUILD)/$(1)/reports/3_2_place.tsv \
+	  openroad -no_init -exit $(FLOW_ROOT)/scripts/layout_picture.tcl > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/$(1)/logs/image.log; exit 1; }
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/$(1)/reports/3_2_place.tsv \
+	  $(FLOW_BUILD)/$(1)/reports/3_2_place.png
 endef
 
-$(PART_BUILD)/reports/3_2_place.png: $(PART_BUILD)/3_2_place.odb $(FLOW_DIR)/layout_image.py
-	$(call image_stage,ldpc_part,$(PART_IMAGE_LEFS))
+$(PART_BUILD)/reports/3_2_place.png: $(PART_BUILD)/3_2_place.odb $(FLOW_ROOT)/scripts/layout_picture.tcl $(FLOW_ROOT)/scripts/layout_picture.py
+	$(call image_stage,ldpc_part)
 
-$(ENGINE_BUILD)/reports/3_2_place.png: $(ENGINE_BUILD)/3_2_place.odb $(FLOW_DIR)/layout_image.py
-	$(call image_stage,ldpc_engine,$(ENGINE_IMAGE_LEFS))
+$(ENGINE_BUILD)/reports/3_2_place.png: $(ENGINE_BUILD)/3_2_place.odb $(FLOW_ROOT)/scripts/layout_picture.tcl $(FLOW_ROOT)/scripts/layout_picture.py
+	$(call image_stage,ldpc_engine)
 
 # floorplan and scan check
 # $(1) level, $(2) database, $(3) settings, $(4) more settings

@@ -25,6 +25,7 @@ if {[setting routability_driven]} {
 }
 global_placement {*}$options
 release_port_registers $held
+release_fences
 
 # Stitch the chains again from the placed flops, so that each chain's ends
 # lie beside the scan pins
@@ -58,10 +59,13 @@ repair_design
 if {[setting repair_timing]} {
   repair_timing -setup -skip_pin_swap -max_passes 4
 }
-join_fences
 
 # legalize, and tie the new cells to the supplies
-detailed_placement
+if {[llength [setting max_displacement]] > 0} {
+  detailed_placement -max_displacement [setting max_displacement]
+} else {
+  detailed_placement
+}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -140,6 +140,38 @@ if {$level eq "ldpc_part"} {
   }
 }
 
+# Cut the rows across the monitor's keep-out, so that no tap or cell lands
+# inside it. The tap command cuts rows only around macros.
+set keepout [odb::dbStringProperty_find $block keepout]
+if {$keepout ne "NULL"} {
+  lassign [$keepout getValue] keep_x0 keep_y0 keep_x1 keep_y1
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($keep_x0 - [$box xMin]) / $site_width}]
+    set east_x [expr {[$box xMin] + (($keep_x1 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    set west_x [$box xMin]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $west_x $y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+  puts "Cut $cut rows across the keep-out"
+}
+
 # cut the rows around the macros and add taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [setting macro_halo] -halo_width_y [setting macro_halo]

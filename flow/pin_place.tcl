@@ -36,6 +36,10 @@ proc pin_width {layer_name} {
   return [block_um [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
 }
 
+# A pin is placed by its centre, so each stands half its length inside the
+# edge to keep its shape within the die.
+set inset 0.096
+
 if {$level eq "ldpc_part"} {
   # Link pins pair up across a channel: west_in_ faces the neighbour's
   # east_out_ and west_out_ faces its east_in_, at the same height and layer.
@@ -69,8 +73,8 @@ if {$level eq "ldpc_part"} {
     set layer [expr {$index % 2 == 0 ? $lower_layer : $upper_layer}]
     set y [on_track [expr {$bottom + ($index / 2) * $row_pitch}] $layer]
     set size [list 0.192 [pin_width $layer]]
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size $size -placed_status
-    place_pin -pin_name [dict get $east_of $name] -layer $layer -location [list $die_width $y] \
+    place_pin -pin_name $name -layer $layer -location [list $inset $y] -pin_size $size -placed_status
+    place_pin -pin_name [dict get $east_of $name] -layer $layer -location [list [expr {$die_width - $inset}] $y] \
       -pin_size $size -placed_status
     incr index
   }
@@ -88,7 +92,7 @@ if {$level eq "ldpc_part"} {
   foreach name $services {
     set side [expr {$index % 2 == 0 ? 1 : -1}]
     set x [on_track [expr {$centre + $side * (($index + 1) / 2) * $pitch}] $layer]
-    place_pin -pin_name $name -layer $layer -location [list $x 0] \
+    place_pin -pin_name $name -layer $layer -location [list $x $inset] \
       -pin_size [list [pin_width $layer] 0.192] -placed_status
     incr index
   }

@@ -28,8 +28,9 @@ if {$level eq "ldpc_part"} {
   add_pdn_connect -grid memories -layers {M4 M5}
   pdngen
 } else {
-  # rails, M5 and M6 straps between the partitions, M7 to M9 over all
-  define_pdn_grid -name core -voltage_domains CORE
+  # rails, M5 and M6 straps between the partitions, M7 to M9 over all, and
+  # power pins on the M9 straps, where the bumps land
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

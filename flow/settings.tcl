@@ -45,12 +45,13 @@ namespace eval ldpc_part {
   variable routability_driven 0
   variable port_registers {west_out_* east_out_*}
   variable repair_timing 1
+  variable max_displacement {}
 }
 
 namespace eval ldpc_engine {
   # floorplan
   variable west_column 70.0
-  variable east_column 25.0
+  variable east_column 60.0
   variable south_strip 35.0
   variable north_margin 10.0
   variable channel 12.0
@@ -89,11 +90,13 @@ namespace eval ldpc_engine {
   variable tree_branch_fanout 16
 
   # placement
-  # The placer's own timing repair adds buffers outside every fence, far
-  # from the fenced units' nets, so the engine is placed by wirelength.
   variable place_density 0.55
   variable timing_driven 0
   variable routability_driven 0
   variable port_registers {}
-  variable repair_timing 0
+  variable repair_timing 1
+
+  # Repair buffers on wires across a partition land on it, up to 82 um
+  # from the nearest channel (um).
+  variable max_displacement {100 120}
 }

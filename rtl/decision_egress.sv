@@ -5,7 +5,7 @@ module decision_egress
 (
   input  logic              clk,
   input  logic              reset,
-  input  logic              flush,
+  input  logic              flush_next,
   input  logic              test_enable,
 
   input  logic              ctl_decode,
@@ -113,8 +113,19 @@ module decision_egress
   logic [2:0][31:0]         fifo_data_d;
 
   logic [WORD_W-1:0]        macro_read_data [2];
+  logic                     reset_q;
+  logic                     flush_q;
 
-  assign unit_reset = reset || flush;
+  // The core reset and the flush cross the engine to reach this column. The
+  // reset is registered here, so the egress enters and leaves reset one
+  // cycle after the other units. The flush register is copied from its next
+  // value, so it equals window_ctrl's flush in every cycle outside reset.
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+    flush_q <= flush_next;
+  end
+
+  assign unit_reset = reset_q || flush_q;
 
   // follow the slot strobes
   always_ff @(posedge clk) begin
@@ -388,7 +399,7 @@ module decision_egress
   logic       expect_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       bist_en_q <= 1'b0;
       bist_en_last_q <= 1'b0;
       bist_write_q <= 1'b0;
@@ -437,7 +448,7 @@ module decision_egress
 
     // compare BIST reads and keep failures until BIST starts again
     always_ff @(posedge clk) begin
-      if (reset || (bist_en_q && !bist_en_last_q)) begin
+      if (reset_q || (bist_en_q && !bist_en_last_q)) begin
         bist_fail[slot] <= 1'b0;
       end else if (check_q && macro_read_data[slot] != {WORD_W{expect_q}}) begin
         bist_fail[slot] <= 1'b1;

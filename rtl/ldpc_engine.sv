@@ -61,6 +61,7 @@ module ldpc_engine
   logic position_dropped;
   logic halt;
   logic flush;
+  logic flush_next;
   logic partition_flush;
   logic [2:0] status;
   logic [31:0] pos_in;
@@ -135,6 +136,7 @@ module ldpc_engine
     .bist_failed     (bist_failed),
     .halt            (halt),
     .flush           (flush),
+    .flush_next      (flush_next),
     .partition_flush (partition_flush),
     .status          (status),
     .count_clear     (count_clear),
@@ -298,7 +300,7 @@ module ldpc_engine
   decision_egress u_decision_egress (
     .clk          (core_clk),
     .reset        (core_reset),
-    .flush        (flush),
+    .flush_next   (flush_next),
     .test_enable  (scan_en),
     .ctl_decode   (ctl_decode),
     .ctl_shift    (ctl_shift),

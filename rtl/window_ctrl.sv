@@ -19,6 +19,7 @@ module window_ctrl
   input  logic             bist_failed,
   output logic             halt,
   output logic             flush,
+  output logic             flush_next,
   output logic             partition_flush,
   output logic [2:0]       status,
 
@@ -82,7 +83,6 @@ module window_ctrl
       failed_q <= 1'b0;
       tested_q <= 1'b0;
       bist_start <= 1'b0;
-      flush <= 1'b0;
       partition_flush <= 1'b0;
     end else begin
       ctl_decode <= 1'b0;
@@ -118,7 +118,6 @@ module window_ctrl
           if (pending_q && idle) begin
             mode_q <= TEST;
             bist_start <= 1'b1;
-            flush <= 1'b1;
           end
         end
         TEST: begin
@@ -136,7 +135,6 @@ module window_ctrl
           end
           if (restart_count_q == 2'd3) begin
             mode_q <= RUN;
-            flush <= 1'b0;
             if (tested_q) begin
               pending_q <= 1'b0;
               tested_q <= 1'b0;
@@ -146,6 +144,28 @@ module window_ctrl
           end
         end
       endcase
+    end
+  end
+
+  // Flush from the start of BIST to the end of the restart. Its next value
+  // is an output too, so that the egress at the far end of the engine keeps
+  // a copy of the register beside its own logic. The copy takes no reset,
+  // because the egress is held in reset for a cycle longer than the copy can
+  // differ.
+  always_comb begin
+    flush_next = flush;
+    if (mode_q == RUN && pending_q && idle) begin
+      flush_next = 1'b1;
+    end else if (mode_q != RUN && mode_q != TEST && restart_count_q == 2'd3) begin
+      flush_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_next;
     end
   end
 

@@ -8,4 +8,12 @@ e02,2026-12-20,37b8206,ldpc_engine,global_place,,,,,,,,detailed placement stops 
 p05,2026-12-20,37b8206,ldpc_part,global_place,-0.292,-80.9,,not routed,,11423,89025,clean-clone CI run; worst path ctl_shift into the post_mem read address as in p02; 64 chains of 179 to 180 flops
 p06,2026-12-20,f4125e8,ldpc_part,global_place,-0.102,-2.5,,not routed,,12347,92496,clean-clone CI run; worst paths link output registers to their pins; 64 chains of 208 to 209 flops a segment
 e03,2026-12-20,37b8206,ldpc_engine,detailed_place,,,,,,,,trial on e02's database with fences removed and displacement 3000 x 600 sites: cells placed but taps overlapped (DPL-0033); see r03
-p07,2026-12-20,(this commit),ldpc_part,global_place,-0.001,-0.001,,not routed,,12278,92164,link output registers held at their pins; chains stitched again after placement; repair_timing; see r05
+p07,2026-12-20,69a6fba,ldpc_part,global_place,-0.001,-0.001,,not routed,,12278,92164,link output registers held at their pins; chains stitched again after placement; repair_timing; see r05
+e04,2026-12-20,69a6fba,ldpc_engine,detailed_place,,,,,,,,west column 70 um; 47 taps inside the keep-out fail the row check (DPL-0033); see r06
+e05,2026-12-20,69a6fba+,ldpc_engine,detailed_place,,,,,,,,rows cut at the keep-out; DPL-0036 on 242 repair buffers kept out of the fenced rim; see r06
+e08,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.938,-590.0,,not routed,,4370,41909,first placed engine; fences released before repair; scan_en (flow only) and flush to the egress worst
+e09,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-4.768,-6438.6,,not routed,,7360,55377,timing-driven placement and repair_timing; egress paths along its 25 um column
+e10,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.559,-182.0,,not routed,,4350,42546,east column 60 um; test_mode held in the flow; flush to the egress worst
+e12,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.445,-40.8,,not routed,,4290,41856,egress copies the flush register and registers the core reset
+e13,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.473,-1.1,,not routed,,4292,41879,repair_timing; scan_in to the bus corner (flow only) and the unbuffered partition reset worst
+e14,2026-12-20,(next commit),ldpc_engine,global_place,-0.021,-0.050,,not routed,,4351,42117,transition limit on the partitions' pins; scan_in bounded to a test cycle in the flow; see r06

@@ -11,7 +11,8 @@ import numpy as np
 # fixed colours for the partition's main units
 COLOURS = {"g_lane.u_lane": (44, 160, 44), "u_rotator": (230, 200, 30), "u_west": (255, 127, 14),
            "u_east": (23, 190, 207), "u_check": (227, 119, 194), "level buffers and ties": (170, 190, 230)}
-PALETTE = [(31, 119, 180), (214, 39, 40), (148, 103, 189), (140, 86, 75), (100, 100, 100)]
+PALETTE = [(31, 119, 180), (214, 39, 40), (148, 103, 189), (140, 86, 75), (100, 100, 100),
+           (255, 152, 150), (188, 189, 34), (23, 190, 207), (255, 187, 120), (152, 223, 138)]
 
 
 def write_png(path, image):
