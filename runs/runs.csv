@@ -16,4 +16,5 @@ e09,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-4.768,-6438.6,,not routed,,736
 e10,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.559,-182.0,,not routed,,4350,42546,east column 60 um; test_mode held in the flow; flush to the egress worst
 e12,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.445,-40.8,,not routed,,4290,41856,egress copies the flush register and registers the core reset
 e13,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.473,-1.1,,not routed,,4292,41879,repair_timing; scan_in to the bus corner (flow only) and the unbuffered partition reset worst
-e14,2026-12-20,(next commit),ldpc_engine,global_place,-0.021,-0.050,,not routed,,4351,42117,transition limit on the partitions' pins; scan_in bounded to a test cycle in the flow; see r06
+e14,2026-12-20,c2f56f0,ldpc_engine,global_place,-0.021,-0.050,,not routed,,4351,42117,transition limit on the partitions' pins; scan_in bounded to a test cycle in the flow; see r06
+p08,2026-12-20,c2f56f0,ldpc_part,global_place,0.008,0.0,,not routed,,12352,92828,pins kept inside the die; same placement flow as p07

@@ -7,56 +7,59 @@ positions, one in each of four copies of the hardened partition `ldpc_part`.
 It runs layered offset min-sum at 1.125 GHz in ASAP7 and takes one 1,408-bit
 position every 116 cycles, about 13.7 Gb/s of coded data.
 
-![ldpc_part after global placement](runs/ldpc_part_place_p06.png)
+![ldpc_part after global placement](runs/ldpc_part_place_p08.png)
 
-`ldpc_part` after global placement (run p06): register files in columns at
+`ldpc_part` after global placement (run p08): register files in columns at
 the west and east edges, check memories in the south corners, the 64 check
-lanes (green), the rotator (yellow), the west and east links (orange, cyan)
-and the check memories' record logic (pink).
+lanes (green), the rotator (yellow), the west and east links (orange, cyan,
+with their output registers along the edges) and the check memories' record
+logic (pink). The engine after global placement (run e14) is in
+`runs/ldpc_engine_place_e14.png`.
 
-**The design is not signed off.** It has reached global placement at the
-partition only; the engine has no placed database yet, and no level has been
-routed. The figures below come from commit `f4125e8` and its clean-clone CI run
-unless a row names another source.
+**The design is not signed off.** Both levels have reached global
+placement; no level has a clock tree or routing yet. The figures below come
+from commit `c2f56f0` (runs p08 and e14) unless a row names another source.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS -102.3 ps, TNS -2.5 ns at global placement (worst paths: link output registers to their pins) | run p06 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition WNS +7.8 ps, TNS 0; engine WNS -20.7 ps, TNS -49.8 ps, at global placement with ideal clocks (goal at this stage: -44 ps) | runs p08, e14 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass | `signoff --only bench`, both levels |
-| Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 18 of 20, partition 28 of 30 and 20 of 20 | clean-clone CI run of f4125e8 |
-| Partition utilization | 53% | 52.6% before placement repair, 53.5% after | run p06 |
-| Partition shape | about 1.3:1, links west and east | core 163.1 x 214.9 um (1.32) | run p06 |
+| Coverage | 90% of lines and branches | engine 100% lines, 99.4% branches; partition 100%, 99.6% | `signoff --only coverage`, commit 7b9a1c4 |
+| Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 18 of 20, partition 28 of 30 and 20 of 20 | `signoff --only mutants`, commit 7b9a1c4 |
+| Partition utilization | 53% | 52.6% before placement repair, 53.5% after | run p08 |
+| Partition shape | about 1.3:1, links west and east | core 163.1 x 214.9 um (1.32) | run p08 |
 | SLVT share | at most 32% of cells | 18.5% (partition), 16.7% (engine), synthesis | first synthesis |
-| Scan chains | at most 1,000 flops, within 5% | 64 chains of 208 to 209 flops a partition segment, about 890 a whole chain | run p06 |
+| Scan chains | at most 1,000 flops, within 5% | 64 chains of 208 to 209 flops a partition segment, 886 a whole chain | run p08 |
 | Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
-| Size | about 128,000 cells, 68 macros | 4 x 89,366 + 26,261 cells, 68 macros | scan stage (p06), engine synthesis |
+| Shift phases | 1.0 ns a step at TT | 0.977 to 0.998 ns at TT, 1.46 to 1.49 ns at SS, 0.71 to 0.73 ns at FF, synthesized netlist (estimate) | `make phase-spacing` |
+| Size | about 128,000 cells, 68 macros | 4 x 92,828 + 42,117 cells, 68 macros | runs p08, e14 |
 | Hold, IR, shift IR, DRC, LVS | see the specification | not measured | not routed |
 
 ## Status
 
 Closed: the specification, interface and design review table; the model,
-the RTL of both levels and the self-checking bench; constraints in func,
-shift and capture at both levels (`signoff --early` passes sdc, constrained
-and exceptions); the partition's flow through global placement with its
-floorplan check; the four-state reset check; mutants above both bars.
+the RTL of both levels and the self-checking bench with coverage over 90%;
+constraints in func, shift and capture at both levels (`signoff --early`
+passes sdc, constrained and exceptions); both levels' flows through global
+placement within the stage's timing goal, with the partition's floorplan
+check; the four-state reset check; the test clock's delay line and its
+spacing check; mutants above both bars.
 
 Open, each listed in `signoff/pending`:
 
-- Partition timing at placement misses the -44 ps target (-102.3 ps in
-  p06, from -291.5 ps before the RTL's timing changes). The worst paths are
-  the link output registers, placed near the lanes instead of at their edge.
-- The engine's detailed placement fails in the west column (DPL-0017), so
-  the engine has no placed database.
-- The shift delay line has no trim, so the 1 ns phase spacing holds only at
-  the typical corner.
+- No clock tree, routing, GDS or hand-off views yet, so hold, IR, DRC and
+  LVS are not measured and no full sign-off run exists.
+- The 1 ns phase spacing holds only at TT: a fixed delay line gives 0.54 ns
+  between the closest edges at SS and 0.71 ns at FF.
 - Both levels are about three times the plan's cell count.
+- The engine's nets held constant by case analysis (`test_mode` and the
+  reset bypass) are not repaired for slew.
 
-Not built yet: the clock trees, routing, hand-off views, the full sign-off
-run, flat timing, the scan shift simulation, shift IR and the phase-spacing
-check.
+Not built yet: flat timing, the scan shift simulation in CI, the BIST run on
+the final netlists and shift IR.
 
 ## Building and testing
 
@@ -66,11 +69,14 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the code tables and the generated files, runs the model's
 self-test and the four-state reset check, shows each own check failing on
-its bad input, runs `signoff run --only lock,design,bench,mutants` at both
-levels, takes the partition from a clean build through global placement
-with the floorplan check, and runs `signoff run --early` on the placed
-partition and on the engine's synthesized netlist. It takes about an hour
-on 8 threads.
+its bad input, runs `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, takes the partition from a clean build through global
+placement with the floorplan check, runs `signoff run --early` on the
+placed partition and on the engine's synthesized netlist, and checks the
+test clock's phase spacing. It takes about an hour on 8 threads.
+
+`make engine-place` takes the engine through global placement with the
+partition's views.
 
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
