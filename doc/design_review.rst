@@ -129,3 +129,13 @@ that covers the row and its result so far.
      - serious
      - The column owner restores the rotation saved at the read and cancels the pending bypass when the c2v_old tag shows an empty row owner.
      - Every bench run, since ``u_part0``'s west neighbour is always empty. Passes.
+   * - 23
+     - The plan's 45 um west column leaves ``llr_ingress`` a 10 um strip beside the pin edges of its two 64x256 macros, and the 25 um east column stretches the egress (about 2,200 um2 with its 64-lane rotator) into paths 230 um long.
+     - serious
+     - The west column is 70 um and the east column 60 um, which makes the engine about 843 x 268 um.
+     - Engine placement, runs e04 to e14 (``runs/r06_engine_placement.rst``): every cell legal, WNS -20.7 ps at SS.
+   * - 24
+     - ``window_ctrl``'s flush and the core reset reach the egress across the whole engine and then fan out to its synchronous resets: -797 ps at placement.
+     - serious
+     - The egress keeps a copy of the flush register, loaded from its next value, and registers the core reset once more, so it enters and leaves reset one cycle after the other units.
+     - Bench runs with core resets, BIST and BIST against traffic pass; engine placement run e14 meets the stage's goal.

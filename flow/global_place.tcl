@@ -55,7 +55,16 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
 estimate_parasitics -placement
+
+# Repair leaves nets that case analysis holds alone, so the mode pins' case
+# analysis is lifted while slew and load are repaired.
+foreach {port value} [setting held_ports] {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach {port value} [setting held_ports] {
+  set_case_analysis $value [get_ports $port]
+}
 if {[setting repair_timing]} {
   repair_timing -setup -skip_pin_swap -max_passes 4
 }

@@ -45,6 +45,7 @@ namespace eval ldpc_part {
   variable routability_driven 0
   variable port_registers {west_out_* east_out_*}
   variable repair_timing 1
+  variable held_ports {}
   variable max_displacement {}
 }
 
@@ -95,6 +96,7 @@ namespace eval ldpc_engine {
   variable routability_driven 0
   variable port_registers {}
   variable repair_timing 1
+  variable held_ports {test_mode 0}
 
   # Repair buffers on wires across a partition land on it, up to 82 um
   # from the nearest channel (um).

@@ -110,6 +110,9 @@ Run e14 places 42,117 cells at 66.5% of the core (842.2 x 266.8 um), with
 All figures are at SS with 5% OCV, 27 ps of setup uncertainty and ideal
 clocks, with the partitions' views written from their placed database (run
 p07), so the paths into and out of the partitions are estimates. Hold is not
-judged before the clock tree. The engine still has 25 nets held constant by
-case analysis (``test_mode`` and the reset bypass) whose slew exceeds 320 ps,
-since repair leaves constant nets alone.
+judged before the clock tree. Run e14 left 25 nets held constant by case
+analysis (``test_mode`` and the reset bypass) with slews up to 2.5 ns, since
+repair leaves constant nets alone. The placement stage now lifts the mode
+pin's case analysis while it repairs slew and load. The rerun (e15) has the
+same timing and four slew misses left, at the inputs of repeaters on long
+wires (330 to 379 ps against 320 ps).

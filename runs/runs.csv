@@ -18,3 +18,4 @@ e12,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.445,-40.8,,not routed,,4290,
 e13,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.473,-1.1,,not routed,,4292,41879,repair_timing; scan_in to the bus corner (flow only) and the unbuffered partition reset worst
 e14,2026-12-20,c2f56f0,ldpc_engine,global_place,-0.021,-0.050,,not routed,,4351,42117,transition limit on the partitions' pins; scan_in bounded to a test cycle in the flow; see r06
 p08,2026-12-20,c2f56f0,ldpc_part,global_place,0.008,0.0,,not routed,,12352,92828,pins kept inside the die; same placement flow as p07
+e15,2026-12-20,(next commit),ldpc_engine,global_place,-0.021,-0.050,,not routed,,4353,42122,case analysis of test_mode lifted during repair_design; 4 slew misses left on long-wire repeaters

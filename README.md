@@ -55,8 +55,6 @@ Open, each listed in `signoff/pending`:
 - The 1 ns phase spacing holds only at TT: a fixed delay line gives 0.54 ns
   between the closest edges at SS and 0.71 ns at FF.
 - Both levels are about three times the plan's cell count.
-- The engine's nets held constant by case analysis (`test_mode` and the
-  reset bypass) are not repaired for slew.
 
 Not built yet: flat timing, the scan shift simulation in CI, the BIST run on
 the final netlists and shift IR.
