@@ -108,17 +108,22 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_3_pins,pin_place,$(ENGI
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_4_grid,power_grid,$(ENGINE_BUILD)/2_3_pins.odb,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_1_scan,scan_insert,$(ENGINE_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(ENGINE_BUILD)/3_1_scan.odb $(PART_VIEWS_LIBS),$(ENGINE_SDC_FILES)))
+include $(FLOW_DIR)/backend.mk
 
-# partition views for the engine, one corner a session
+# Partition views for the engine, one corner a session. They come from the
+# placed partition until it routes; PART_VIEW_SOURCE=final takes them from
+# the finished one, with its extracted wires.
+PART_VIEW_SOURCE ?= 3_2_place
+PART_VIEW_INPUTS = $(PART_BUILD)/$(PART_VIEW_SOURCE).odb $(if $(filter final,$(PART_VIEW_SOURCE)),$(PART_BUILD)/final.spef)
 
-$(PART_BUILD)/sig/views: $(PART_BUILD)/3_2_place.odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES) FORCE
-	$(call sign,$@,$(PART_BUILD)/3_2_place.odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES))
+$(PART_BUILD)/sig/views: $(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES) FORCE
+	$(call sign,$@,$(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES))
 
 $(PART_BUILD)/views/ldpc_part.lef: $(PART_BUILD)/sig/views
 	@mkdir -p $(PART_BUILD)/views
-	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_SS,FLOW_VIEW_CORNER=SS)
-	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_TT,FLOW_VIEW_CORNER=TT)
-	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_FF,FLOW_VIEW_CORNER=FF)
+	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_SS,FLOW_VIEW_CORNER=SS FLOW_VIEW_SOURCE=$(PART_VIEW_SOURCE))
+	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_TT,FLOW_VIEW_CORNER=TT FLOW_VIEW_SOURCE=$(PART_VIEW_SOURCE))
+	$(call openroad_stage,ldpc_part,views,$(PART_SDC),views_FF,FLOW_VIEW_CORNER=FF FLOW_VIEW_SOURCE=$(PART_VIEW_SOURCE))
 
 $(PART_VIEWS_LIBS): $(PART_BUILD)/views/ldpc_part.lef
 

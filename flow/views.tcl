@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_VIEW_CORNER)
 set role [dict get $corner_role $corner]
 read_libraries $corner
-read_db $build/3_2_place.odb
+set source $::env(FLOW_VIEW_SOURCE)
+read_db $build/$source.odb
 
 # Drop set_driving_cell, which write_timing_model would count into every arc
 set sdc_file [open $::env(FLOW_SDC)]
@@ -23,9 +24,19 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $out
-read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Time the built tree with the extracted wires. Views from the placed
+# database serve the engine until the partition is routed.
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
+} else {
+  read_sdc $view_sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # timing model of this corner
 write_timing_model -library_name ldpc_part_$role -cell_name ldpc_part $build/views/ldpc_part_$role.lib
