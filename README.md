@@ -17,8 +17,10 @@ logic (pink). The engine after global placement (run e14) is in
 `runs/ldpc_engine_place_e14.png`.
 
 **The design is not signed off.** Both levels have reached global
-placement; no level has a clock tree or routing yet. The figures below come
-from commit `c2f56f0` (runs p08 and e14) unless a row names another source.
+placement. The partition's clock tree and global route have run once as a
+trial (runs p09 and p10), and global routing still overflows, so no level
+is routed. The figures below come from commit `c2f56f0` (runs p08 and e14)
+unless a row names another source.
 
 ## Targets and results
 
@@ -36,6 +38,8 @@ from commit `c2f56f0` (runs p08 and e14) unless a row names another source.
 | Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
 | Shift phases | 1.0 ns a step at TT | 0.977 to 0.998 ns at TT, 1.46 to 1.49 ns at SS, 0.71 to 0.73 ns at FF, synthesized netlist (estimate) | `make phase-spacing` |
 | Size | about 128,000 cells, 68 macros | 4 x 92,828 + 42,117 cells, 68 macros | runs p08, e14 |
+| Partition clock tree | memories about 50 ps ahead of their registers | 38 to 61 ps ahead at SS, 21 to 37 ps at FF; register skew 73 ps at SS (estimated wires) | trial run p10, `scripts/clock_report.tcl` |
+| Partition routing | no overflow | 17,228 overflows at global route, WNS -145.2 ps, hold -17.4 ps at FF | trial run p10 |
 | Hold, IR, shift IR, DRC, LVS | see the specification | not measured | not routed |
 
 ## Status
@@ -50,8 +54,11 @@ spacing check; mutants above both bars.
 
 Open, each listed in `signoff/pending`:
 
-- No clock tree, routing, GDS or hand-off views yet, so hold, IR, DRC and
-  LVS are not measured and no full sign-off run exists.
+- The partition's global route overflows over its memory columns, where
+  the FIFO columns' pin edges face the posterior columns across a 1.8 um
+  gap, and in a band across the lanes (run record r07). No level is routed,
+  so hold, IR, DRC and LVS are not measured and no full sign-off run exists.
+  The engine is placed with the partition's views from its placed database.
 - The 1 ns phase spacing holds only at TT: a fixed delay line gives 0.54 ns
   between the closest edges at SS and 0.71 ns at FF.
 - Both levels are about three times the plan's cell count.
