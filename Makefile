@@ -29,6 +29,7 @@ bench-part:
 
 include flow/flow.mk
 include flow/test_clock.mk
+include flow/scan_sim.mk
 
 # own checks
 model-selftest:

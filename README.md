@@ -63,8 +63,12 @@ Open, each listed in `signoff/pending`:
   between the closest edges at SS and 0.71 ns at FF.
 - Both levels are about three times the plan's cell count.
 
-Not built yet: flat timing, the scan shift simulation in CI, the BIST run on
-the final netlists and shift IR.
+The scan shift simulation and the BIST run on the netlists run outside CI
+(`make scan-sim-part`, `scan-sim-engine`, `bist-netlist`, run record r08):
+every chain shifts and captures without a mismatch and BIST passes on both
+levels' netlists, but the scan runs fail until the scan stage stops leaving
+duplicate `scan_out` nets and instance names equal to net names. Not built
+yet: flat timing and shift IR.
 
 ## Building and testing
 
