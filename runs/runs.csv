@@ -21,3 +21,6 @@ p08,2026-12-20,c2f56f0,ldpc_part,global_place,0.008,0.0,,not routed,,12352,92828
 e15,2026-12-20,0fd4077,ldpc_engine,global_place,-0.021,-0.050,,not routed,,4353,42122,case analysis of test_mode lifted during repair_design; 4 slew misses left on long-wire repeaters
 p09,2026-12-20,bb7031c,ldpc_part,cts,-0.025,-0.086,-0.003,not routed,,13321,99973,trial on p07; memories on own branches 38 to 61 ps early at SS; 5717 hold buffers; see r07
 p10,2026-12-20,bb7031c,ldpc_part,global_route,-0.145,-7.9,-0.017,17228,,13445,100988,trial on p07; overflow over the memory columns and a band across the lanes; detailed route not started; see r07
+e06,2026-12-20,7b9a1c4+,ldpc_engine,global_place,,,,,,,,legalized after fences were released; stopped at check_setup on 4 unconstrained reset synchronizer inputs (reset pins had no arrival); see r06
+e07,2026-12-20,7b9a1c4+,ldpc_engine,global_place,,,,,,,,stopped at check_power_grid (PSM-0025: VDD has no terminals); M9 power pins added; see r06
+e11,2026-12-20,7b9a1c4+,ldpc_engine,global_place,-0.592,-167.1,,not routed,,4271,41746,egress copies the flush register; core reset into the egress's synchronous resets worst
