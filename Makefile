@@ -76,10 +76,14 @@ early-engine: engine-synth
 signoff-part: part-final
 	signoff run signoff/ldpc_part.toml -j $(SIGNOFF_J) --out build/signoff/ldpc_part
 
-signoff-engine:
-	@echo "signoff-engine: the engine has no clock tree or routing stage yet"; exit 1
+# The engine's run reads the partition's views and GDS, and its levels
+# item reads the partition's run from build/signoff/ldpc_part. Run
+# 'make -k signoff', so that a failing level does not stop the others.
+signoff-engine: engine-final
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_J) --out build/signoff/ldpc_engine
 
 signoff: SCAN_SIM_PART_DB = $(PART_BUILD)/final.odb
+signoff: SCAN_SIM_ENGINE_DB = $(ENGINE_BUILD)/final.odb
 signoff: signoff-part signoff-engine shift-ir flat-timing scan-sim-part scan-sim-engine bist-netlist
 
 test: code model-selftest generated xcheck checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine phase-spacing

@@ -84,9 +84,12 @@ set_input_delay {*}$core_outside -min 0 $mode_inputs
 # synchronizers in each clock domain.
 set resets [get_ports {rst_core_n rst_fabric_n}]
 
-# give the resets an arrival, so that the bound below applies
-set_input_delay {*}$core_outside -max 0 $resets
-set_input_delay {*}$core_outside -min 0 $resets
+# Give the resets an arrival at the clock edge itself, so that the bound
+# below applies. Counted from a register's clock arrival, as the streams'
+# budgets are, the bound lost the whole tree latency (the engine's clock
+# tree run e19 left 29 ps of the 888.9).
+set_input_delay -clock clk_core -max 0 $resets
+set_input_delay -clock clk_core -min 0 $resets
 
 # bound the resets to one core cycle
 set_max_delay -ignore_clock_latency 888.9 -from $resets

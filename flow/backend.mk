@@ -1,18 +1,33 @@
-# Clock tree, routing and hand-off files of the partition
+# Clock tree, routing, closure ECO and hand-off files of both levels
 
 PART_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl
+ENGINE_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl $(PART_VIEWS_LIBS) $(PART_BUILD)/views/ldpc_part.lef
+PART_CLOCK_REPORTS := $(PART_BUILD)/reports/clock_SS.txt $(PART_BUILD)/reports/clock_FF.txt
 
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),4_1_cts,cts,$(PART_BUILD)/3_2_place.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_1_grt,global_route,$(PART_BUILD)/4_1_cts.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_2_route,detail_route,$(PART_BUILD)/5_1_grt.odb,$(PART_SDC_FILES)))
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_2_route.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),5_3_eco,eco,$(PART_BUILD)/5_2_route.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl,$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_3_eco.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
+
+# The engine's tree balances the partitions by the insertion delay in their
+# views; its global route takes the connections that cross a partition
+# round it; its GDS takes in the partition's.
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),4_1_cts,engine_cts,$(ENGINE_BUILD)/3_2_place.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_1_grt,engine_global_route,$(ENGINE_BUILD)/4_1_cts.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_2_route,detail_route,$(ENGINE_BUILD)/5_1_grt.odb,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_3_eco,eco,$(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES)))
 
 # The finishing stage writes the hand-off files beside final.odb
 PART_HANDOFF := $(addprefix $(PART_BUILD)/final.,v def sdc spef gds)
+ENGINE_HANDOFF := $(addprefix $(ENGINE_BUILD)/final.,v def sdc spef gds)
 
 $(PART_HANDOFF): $(PART_BUILD)/final.odb
 	@test -f $@ || { echo "$@ is missing after the finishing stage"; exit 1; }
 
+$(ENGINE_HANDOFF): $(ENGINE_BUILD)/final.odb
+	@test -f $@ || { echo "$@ is missing after the finishing stage"; exit 1; }
 
 # clock report at both corners, and its refusal of a database without a tree
 # $(1) database, $(2) corner, $(3) SPEF
@@ -21,18 +36,24 @@ clock_report_command = cd $(FLOW_ROOT) && FLOW_LEVEL=ldpc_part FLOW_BUILD=$(PART
   openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/clock_report.tcl
 
 .PHONY: part-cts part-route part-final part-clock-report part-clock-report-wrong
+.PHONY: engine-cts engine-grt engine-route engine-final
 
 part-cts: $(PART_BUILD)/4_1_cts.odb
 part-route: $(PART_BUILD)/5_2_route.odb
 part-final: $(PART_HANDOFF)
+engine-cts: $(ENGINE_BUILD)/4_1_cts.odb
+engine-grt: $(ENGINE_BUILD)/5_1_grt.odb
+engine-route: $(ENGINE_BUILD)/5_2_route.odb
+engine-final: $(ENGINE_HANDOFF)
 
-part-clock-report: $(PART_BUILD)/final.spef
+$(PART_BUILD)/reports/clock_%.txt: $(PART_BUILD)/final.spef $(FLOW_ROOT)/scripts/clock_report.tcl
 	@mkdir -p $(PART_BUILD)/reports
-	$(call clock_report_command,$(PART_BUILD)/final.odb,SS,$(PART_BUILD)/final.spef) > $(PART_BUILD)/reports/clock_SS.txt 2>&1 \
-	  || { tail -5 $(PART_BUILD)/reports/clock_SS.txt; exit 1; }
-	$(call clock_report_command,$(PART_BUILD)/final.odb,FF,$(PART_BUILD)/final.spef) > $(PART_BUILD)/reports/clock_FF.txt 2>&1 \
-	  || { tail -5 $(PART_BUILD)/reports/clock_FF.txt; exit 1; }
-	@grep -h "^FIGURE clock" $(PART_BUILD)/reports/clock_SS.txt $(PART_BUILD)/reports/clock_FF.txt
+	$(call clock_report_command,$(PART_BUILD)/final.odb,$*,$(PART_BUILD)/final.spef) > $@.tmp 2>&1 \
+	  || { tail -5 $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+part-clock-report: $(PART_CLOCK_REPORTS)
+	@grep -h "^FIGURE clock" $(PART_CLOCK_REPORTS)
 
 part-clock-report-wrong: $(PART_BUILD)/3_2_place.odb
 	@echo "Checking that the clock report refuses a database without a tree"

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build/5_2_route.odb
+load_corners $build/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row with plain fillers. Decap cells placed after routing can
@@ -42,9 +42,9 @@ report_corners final
 report_hold_cells final
 report_area final
 
-# Stream the GDS from the DEF with the kit's cell layouts. The memories have
-# no layout, so their cells stay empty. The technology file names its LEFs
-# relative to the DEF's folder.
+# Stream the GDS from the DEF with the kit's cell layouts, and at the engine
+# the partition's GDS. The memories have no layout, so their cells stay
+# empty. The technology file names its LEFs relative to the DEF's folder.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -52,9 +52,15 @@ foreach vt {L R SL} {
 foreach macro $macro_masters($level) {
   lappend lefs $platform/lef/$macro.lef
 }
+if {$level eq "ldpc_engine"} {
+  lappend lefs $::env(PART_VIEWS)/ldpc_part.lef
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $build/final.lyt --lef-files {*}$lefs --reference-dir $build
 set layouts [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+if {$level eq "ldpc_engine"} {
+  lappend layouts $::env(PART_GDS)
+}
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=$layouts -rd seal_file= \
   -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map= \

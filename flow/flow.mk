@@ -30,7 +30,8 @@ define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "Running $(2) for $(1)"
 	cd $(FLOW_ROOT) && $(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_SDC=$(3) \
-	  FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) PART_VIEWS=$(PART_BUILD)/views TMPDIR=/tmp \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) PART_VIEWS=$(PART_BUILD)/views PART_GDS=$(PART_BUILD)/final.gds \
+	  PART_CLOCK_REPORTS=$(PART_BUILD)/reports TMPDIR=/tmp \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/$(2).tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/$(4).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(4).log; exit 1; }
 	@if grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_BUILD)/$(1)/logs/$(4).log; then \
@@ -111,9 +112,9 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(
 include $(FLOW_DIR)/backend.mk
 
 # Partition views for the engine, one corner a session. They come from the
-# placed partition until it routes; PART_VIEW_SOURCE=final takes them from
-# the finished one, with its extracted wires.
-PART_VIEW_SOURCE ?= 3_2_place
+# finished partition, with its extracted wires; PART_VIEW_SOURCE=3_2_place
+# takes them from the placed one, for an early look at the engine.
+PART_VIEW_SOURCE ?= final
 PART_VIEW_INPUTS = $(PART_BUILD)/$(PART_VIEW_SOURCE).odb $(if $(filter final,$(PART_VIEW_SOURCE)),$(PART_BUILD)/final.spef)
 
 $(PART_BUILD)/sig/views: $(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES) FORCE

@@ -45,3 +45,13 @@ x03,2026-12-20,009178d+,ldpc_part,cts,-0.0067,-0.021,-0.0383,not routed,,13201,1
 x04,2026-12-20,ba5e1b2+,ldpc_part,detail_route,,,,462 (global route),48725 after iteration 0,,,trial on p13g with the overflow check off; 29 min for iteration 0 on 6 shared threads and 30 GB; stopped to free memory for p17r
 x05,2026-12-20,cea2e6c,ldpc_part,scan_sim_timed,,,,,,,,load capture unload with SS cell delays on the final netlist; not ended after about 50 minutes and stopped at the end of the session; FF not started
 e17,2026-12-20,43a1edc,ldpc_engine,global_place,,,,,,,,started by a scan simulation target after the partition views changed; stopped before it ended to keep memory for the partition's detailed route
+e18,2026-12-21,a9616a1,ldpc_engine,global_place,-0.0766,-0.552,,not routed,,4370,42176,engine placement with the views of the routed partition (p17f); worst paths are lockup latches into partition scan inputs; see r11
+x06,2026-12-21,a9616a1+,ldpc_part,eco,,,,,,,,first closure ECO: extraction in the ECO's own session dropped the router's patches and the detailed route counted 2.25 million violations a third of the way through its first pass at 45 GB; stopped; see r11
+x07,2026-12-21,a9616a1+,ldpc_part,eco,,,,,,,,second closure ECO with only the changed nets' guides kept: the same 2.25 million violations; killed by the kernel at 45 GB; see r11
+x08,2026-12-21,a9616a1+,ldpc_part,eco,,,,,27826 at 90% of the first pass,,,third closure ECO with extraction in a session of its own and only the changed nets' guides kept: the router stopped on a pin without an access point (DRT-1231) 16 minutes in; see r11
+x09,2026-12-21,a9616a1+,ldpc_engine,cts,,,,,,,,engine tree with a delay chain behind the core multiplexer: its first stage moved the engine's mean by 3 ps since the tree builder had copied the multiplexer; stopped; see r11
+x10,2026-12-21,a9616a1+,ldpc_engine,cts,-1.2851,-141.4,-1.1818,,,,,engine tree with the trunk's delay buffers taken out by name prefix only (10 of them) and a chain of up to 40 stages: partitions still 360 to 540 ps late and memory branches wrong; stopped; see r11
+e19,2026-12-21,a9616a1+,ldpc_engine,cts,-0.2161,-6.48,-0.0349,not routed,,4603,43588,engine tree: 70 trunk delay buffers out, 18 chain stages ahead of the core multiplexers, 0 to 10 on partition pins; partitions' registers -9 to +22 ps from the engine's mean at SS and +44 to +80 at FF; engine mean latency 898 ps at SS; see r11
+x11,2026-12-21,a9616a1+,ldpc_engine,global_route,,,,6538,,,,engine global route with the partition's stage script: 67 nets drawn straight over partitions where only M7 (north-south) is free; repair buffers then failed legalization over the partitions (DPL-0036); see r11
+x12,2026-12-21,a9616a1+,ldpc_engine,global_route,,,,792,,,,engine global route with 38 crossing repair buffers moved into the bands south and north of the partitions; clk_test and one clock net still crossed; stopped; see r11
+e20,2026-12-21,a9616a1+,ldpc_engine,global_route,-0.1302,-5.73,-0.0818,66,,4680,43979,engine global route with crossing buffers moved (40) and three port-net sinks buffered in the bands; worst setup on llr_valid and llr_last inputs, worst hold on llr_data inputs at FF; see r11

@@ -1,0 +1,209 @@
+# Closure ECO on the routed partition: clock buffers beside registers whose
+# leaf wire is too long, transition, capacitance, setup and hold repair on
+# extracted wires, then an incremental global route and a detailed route of
+# the nets that changed. Cells that the repair leaves alone keep their place.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+load_corners $build/5_2_route.odb
+release_scan_enable
+set_cell_choices
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  error "$build/5_2_route.odb holds no global routes"
+}
+
+# Extracted wires at both corners (one rule set serves both), from a
+# session of its own (flow/extract.tcl)
+proc read_extracted {odb name} {
+  global build flow_dir
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $build/reports/$name.spef
+  exec openroad -no_init -exit $flow_dir/extract.tcl > $build/logs/${name}_extract.log 2>@1
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/reports/$name.spef
+  }
+  file delete $build/reports/$name.spef
+}
+read_extracted $build/5_2_route.odb eco_before
+report_corners eco_before
+
+# Each cell's master and place, and each net's pins, before the repair
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# Registers whose clock pin sees more than the slew goal at SS get a clock
+# buffer of their own at the middle of the slow pins of their leaf net. The
+# sign-off limit is 60 ps at TT; the goal leaves room for the new wires.
+set clock_slew_goal 50.0
+set slow_groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_goal} {
+    dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+set clock_buffer BUFx12f_ASAP7_75t_L
+set group_pins 12
+dict for {net pins} $slow_groups {
+  # the slow pins in runs of at most a dozen along the group's longer side
+  set points {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    lappend points [list $pin [block_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [block_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set runs [expr {int(ceil([llength $points] / double($group_pins)))}]
+  set size [expr {int(ceil([llength $points] / double($runs)))}]
+  for {set start 0} {$start < [llength $points]} {incr start $size} {
+    set run [lrange $points $start [expr {$start + $size - 1}]]
+    set x [mean [lmap point $run {lindex $point 1}]]
+    set y [mean [lmap point $run {lindex $point 2}]]
+    set loads [lmap point $run {lindex $point 0}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name clkbuf_eco_ -net_name clknet_eco_]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts [format "Clock buffer %s on %s for %d pins at (%.1f, %.1f)" [$buffer getName] $net [llength $run] $x $y]
+    incr index
+  }
+}
+puts "FIGURE eco clock_buffers $index"
+
+# transition and capacitance, then setup at SS and hold at both corners.
+# Sign-off read the worst link path 25 ps slower than this stage does on
+# the same wires (run p17f), so setup is repaired with that margin.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 25
+with_hold_cells {
+  repair_timing -hold -hold_margin 12
+}
+join_fences
+
+# Legalize the new and resized cells only: the rest are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} {
+    continue
+  }
+  if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$level eq "ldpc_engine"} {
+  source $flow_dir/engine_route.tcl
+  legalize_around eco
+} else {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or whose cells moved or
+# changed master, so that the router draws them anew.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] &&
+      [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "FIGURE eco touched_nets [dict size $touched] rewired $rewired"
+global_route -end_incremental -allow_congestion
+
+# Route what changed. The router keeps the wires that are left and routes
+# the rest by their guides. A pin that a changed neighbour has left without
+# an access point stops it (DRT-1231): the wires of every net with such a
+# pin come off too, and it runs once more.
+proc route_changes {} {
+  global build
+  detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -output_maze $build/reports/5_3_eco.maze.log \
+    -drc_report_iter_step 5 -verbose 1
+}
+if {[catch {route_changes} message]} {
+  puts "Detailed route stopped: $message"
+  set stranded 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[llength [$iterm getPrefAccessPoints]] == 0 && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stranded
+      }
+    }
+  }
+  puts "FIGURE eco stranded_nets $stranded"
+  if {$stranded == 0 || $stranded > 2000} {
+    error "Detailed route stopped ($message) with $stranded nets whose pins lack an access point"
+  }
+  route_changes
+}
+check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
+if {![design_is_routed]} {
+  error "Nets are left unrouted"
+}
+puts "FIGURE eco violations [drt::detailed_route_num_drvs]"
+
+report_hold_cells eco
+report_area eco
+save_stage 5_3_eco
+
+# timing on the new wires
+read_extracted $build/5_3_eco.odb eco_after
+report_corners eco

@@ -1,0 +1,314 @@
+# Engine clock tree: the register tree, the engine's memories on branches
+# of their own, and the partitions balanced against it. A partition's
+# registers are clocked its own insertion delay after its clock pin, which
+# its timing views give as max_clock_tree_path, so the pin must see the
+# clock that much before the engine's registers do.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+load_corners $build/3_2_place.odb 0
+set block [ord::get_db_block]
+set_cell_choices
+
+# The partition's late insertion delay (rising) at a corner, from its view
+proc partition_insertion {corner} {
+  global corner_role
+  set path $::env(PART_VIEWS)/ldpc_part_[dict get $corner_role $corner].lib
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);} $text -> value]} {
+    error "No max_clock_tree_path in $path"
+  }
+  return $value
+}
+set insertion(SS) [partition_insertion SS]
+set insertion(FF) [partition_insertion FF]
+puts "FIGURE cts partition_insertion_ps SS $insertion(SS) FF $insertion(FF)"
+
+# Placement's repair buffered the long clock wires as data. Those buffers
+# are taken out before the tree is built: every buffer on a clock net from
+# the clock ports, through the clock multiplexers and gates, to the
+# registers.
+proc bypass_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc strip_clock_buffers {port} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set again 1
+    while {$again} {
+      set again 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+          bypass_buffer $inst
+          incr removed
+          set again 1
+          break
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] ||
+          ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $removed
+}
+foreach port {clk_core clk_fabric} {
+  puts "FIGURE cts ${port}_placement_buffers_removed [strip_clock_buffers $port]"
+}
+
+# memories off the clock while the tree is built
+lassign [collect_macro_clocks $macro_masters($level)] macro_pins macro_drivers
+detach_macro_clocks $macro_pins
+puts "FIGURE cts macros [dict size $macro_pins]"
+
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# The engine's own register clock pins and the partitions
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ldpc_part"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort $partitions]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+puts "Engine register clock pins: [llength $register_pins]"
+
+# Each partition's registers' clock arrival (its pin's plus its insertion
+# delay) less the mean at the engine's registers, late at SS and early at
+# FF. Returns the SS offsets by partition.
+proc balance_report {tag} {
+  global register_pins partitions insertion
+  sta::worst_slack -max
+  set line "FIGURE $tag balance"
+  set offsets [dict create]
+  foreach corner {SS FF} property {arrival_max_rise arrival_min_rise} {
+    set engine [mean [lmap pin $register_pins {get_property $pin $property}]]
+    append line [format " engine_%s_ps %.1f" $corner $engine]
+    foreach part $partitions {
+      set offset [expr {[get_property [get_pins $part/clk] $property] + $insertion($corner) - $engine}]
+      append line [format " %s_%s_ps %.1f" $part $corner $offset]
+      if {$corner eq "SS"} {
+        dict set offsets $part $offset
+      }
+    }
+  }
+  puts $line
+  return $offsets
+}
+balance_report cts_tree
+
+# The tree builder balanced each multiplexer's branch against the others
+# with chains of delay buffers, not knowing the partitions' insertion
+# delay. The chains on the trunk, from the clock port through the tree's
+# buffers to the multiplexers and right behind them, are taken out, and
+# the balance is set below by chains of known length.
+proc strip_trunk_delays {port} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pending [list [list [[$block findBTerm $port] getNet] 1]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net trunk
+    set pending [lrange $pending 1 end]
+    set again 1
+    while {$again} {
+      set again 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match delaybuf* [file tail [[$iterm getInst] getName]]]} {
+          bypass_buffer [$iterm getInst]
+          incr removed
+          set again 1
+          break
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [$inst getName]
+      set buffer [string match BUF* [[$inst getMaster] getName]]
+      if {($trunk && $buffer) || [string match u_test_clock_unit/*mux/u_mux $name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output $buffer]
+        }
+      }
+    }
+  }
+  return $removed
+}
+puts "FIGURE cts trunk_delay_buffers_removed [strip_trunk_delays clk_core]"
+estimate_parasitics -placement
+set offsets [balance_report cts_trunk]
+
+# Delay the engine's registers by a chain of buffers ahead of the core
+# clock multiplexer's clock input, and ahead of the copies that the tree
+# builder made of it, so that the latest partition is within half a stage
+# of them, a stage at a time; then delay each earlier partition's pin the
+# same way. The chain is in the functional clock only: in shift the levels
+# are a phase apart anyway.
+proc traces_to_port {net port} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc core_clock_inputs {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_test_clock_unit/u_core_mux/u_mux]
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne [$mux getMaster]} {
+      continue
+    }
+    set input [$inst findITerm A1]
+    set test [[$inst findITerm B1] getNet]
+    if {[$input getNet] ne "NULL" && $test ne "NULL" && [$test getName] eq "clk_test" &&
+        [traces_to_port [$input getNet] clk_core]} {
+      lappend inputs $input
+    }
+  }
+  return $inputs
+}
+proc chain_stage {net loads location name} {
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+    -load_pins $loads -location $location -buffer_name $name -net_name ${name}net]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  return $buffer
+}
+# Put a number of stages ahead of the core multiplexers' clock inputs
+proc delay_core {stages} {
+  foreach input [core_clock_inputs] {
+    set inst [$input getInst]
+    lassign [$inst getLocation] x y
+    set pin [get_pins [$inst getName]/A1]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      chain_stage [$input getNet] $pin [list [block_um $x] [block_um $y]] clkbuf_delay_core_
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "Core clock multiplexer inputs: [lmap input [core_clock_inputs] {[$input getInst] getName}]"
+set stages 0
+while {[tcl::mathfunc::max {*}[dict values $offsets]] > 8.0 && $stages < 40} {
+  delay_core 1
+  incr stages
+  set offsets [balance_report cts_chain]
+}
+puts "FIGURE cts engine_delay_stages $stages"
+foreach part $partitions {
+  set part_stages 0
+  set offset [dict get $offsets $part]
+  if {$offset < -10.0} {
+    set part_stages [expr {int(round(-$offset / 17.0))}]
+    set pin [get_pins $part/clk]
+    set net [[[$block findInst $part] findITerm clk] getNet]
+    set box [[[$block findInst $part] findITerm clk] getBBox]
+    for {set stage 0} {$stage < $part_stages} {incr stage} {
+      set buffer [chain_stage $net $pin [list [block_um [$box xCenter]] [expr {[block_um [$box yMin]] - 2.0}]] \
+        clkbuf_delay_${part}_]
+      set net [[$buffer findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+  }
+  puts "FIGURE cts ${part}_delay_stages $part_stages"
+}
+detailed_placement
+estimate_parasitics -placement
+balance_report cts_balanced
+
+# memories on their branches, 50 ps ahead of their registers
+set tree_nets [dict create]
+foreach input [core_clock_inputs] {
+  set tree_nets [dict merge $tree_nets [collect_tree_nets [[[$input getInst] findITerm Y] getNet]]]
+}
+puts "Clock tree nets: [dict size $tree_nets]"
+tap_macro_clocks $macro_pins $macro_drivers $tree_nets 50.0
+report_macro_offsets cts_tree $macro_pins $macro_drivers
+
+# Read the SDC again now that the tree exists, so that the port delays count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+release_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_tree
+
+repair_timing -setup -repair_tns 100
+with_hold_cells {
+  repair_timing -hold -hold_margin 10
+}
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corners cts
+balance_report cts
+report_macro_offsets cts $macro_pins $macro_drivers
+report_hold_cells cts
+report_area cts
+save_stage 4_1_cts

@@ -1,0 +1,78 @@
+# Global routing of the engine: the partition's stage (global_route.tcl)
+# with the connections that cross a partition taken round it
+# (engine_route.tcl) before the first route and after each repair, and
+# legalization with the engine's reach for buffers on long wires.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] engine_route.tcl]
+
+load_corners $build/4_1_cts.odb
+release_scan_enable
+set block [ord::get_db_block]
+set_cell_choices
+
+# Take the tree's double-spacing rules off. With them the congested router
+# dropped the rules one clock net at a time (GRT-0273), rerouting the block
+# after each.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+routing_allowances
+legalize_around grt_start
+
+# Route with congestion allowed, so that a congested block is saved and can
+# be read. Detailed routing refuses a global route with overflow. Each
+# extra iteration against overflow takes one to four minutes here.
+set congestion_report $build/reports/5_1_grt.congestion.rpt
+proc route_incremental {body} {
+  global_route -start_incremental
+  uplevel 1 $body
+  global_route -end_incremental -allow_congestion
+}
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_corners grt_routed
+
+# repair with the routed parasitics
+repair_design
+route_incremental {
+  legalize_around grt_design
+}
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+with_hold_cells {
+  repair_timing -hold -hold_margin 10
+}
+join_fences
+route_incremental {
+  legalize_around grt_timing
+}
+global_connect
+
+# ASAP7 has no antenna rules and no diode cell, so the check is the whole
+# repair. Called here, repair_antennas found no diode and left no global
+# routes for the parasitics that follow.
+check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
+check_placement -verbose
+
+# overflow left by the last route, from its report
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $value
+  }
+  close $report
+}
+puts "FIGURE grt overflow $overflow"
+
+estimate_parasitics -global_routing
+report_corners grt
+report_hold_cells grt
+report_area grt
+save_stage 5_1_grt

@@ -1,0 +1,197 @@
+# Memory clock branches: each memory's clock pins are taken off the tree
+# before it is built, so that the tree balances the registers alone, and are
+# then fed from a branch of their own, tapped from the tree net whose
+# arrival with the branch lands a lead ahead of the registers that drive the
+# memory's inputs. The engine's clock tree stage uses these; the
+# partition's (flow/cts.tcl) holds the same steps inline.
+
+# Late clock arrival at a pin at the first corner, in ps
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pins of each memory (masters in the list) and the register clock
+# pins in the fan-in of its inputs, as two dicts by instance name
+proc collect_macro_clocks {masters} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    foreach pin $inputs {
+      if {[sta::is_clock $pin]} {
+        dict lappend pins $name $pin
+      }
+    }
+    set registers {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+      if {![sta::is_clock $pin] || [$pin is_top_level_port]} {
+        continue
+      }
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend registers $pin
+      }
+    }
+    dict set drivers $name $registers
+  }
+  return [list $pins $drivers]
+}
+
+proc detach_macro_clocks {macro_pins} {
+  dict for {macro pins} $macro_pins {
+    foreach pin $pins {
+      disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+
+proc macro_arrival {pins} {
+  return [mean [lmap pin $pins {pin_arrival $pin}]]
+}
+
+# The ungated tree from a root net: each net behind a clock buffer with its
+# late arrival and its pin locations
+proc collect_tree_nets {root} {
+  set tree_nets [dict create]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set arrival 0.0
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set arrival [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      }
+      set box [$iterm getBBox]
+      lappend points [list [$box xCenter] [$box yCenter]]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    dict set tree_nets [$net getName] [list $arrival $points]
+  }
+  return $tree_nets
+}
+
+# Give each memory its branch: a large buffer beside its clock pins, fed
+# from a small tap buffer on the tree net that best meets its target (the
+# mean arrival at its registers less the lead). Three rounds: first with an
+# estimate of the branch delay, then with the delay measured.
+proc tap_macro_clocks {macro_pins macro_drivers tree_nets lead} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set macro_taps [dict create]
+  set index 0
+  foreach macro [lsort [dict keys $macro_pins]] {
+    set inst [$block findInst $macro]
+    set pins [dict get $macro_pins $macro]
+    set iterm [$inst findITerm [get_property [lindex $pins 0] lib_pin_name]]
+    set box [$inst getBBox]
+    set pin_x [[$iterm getBBox] xCenter]
+    set pin_y [[$iterm getBBox] yCenter]
+    if {abs([$box xMin] - $pin_x) < abs([$box xMax] - $pin_x)} {
+      set buffer_x [expr {[$box xMin] - [um_block 3.0]}]
+    } else {
+      set buffer_x [expr {[$box xMax] + [um_block 1.0]}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set branch [odb::dbNet_create $block clknet_macro_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    foreach pin $pins {
+      [$inst findITerm [get_property $pin lib_pin_name]] connect $branch
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set tap [odb::dbInst_create $block $tap_master clkbuf_macro_tap_$index]
+    set feed [odb::dbNet_create $block clknet_macro_feed_$index]
+    $feed setSigType CLOCK
+    [$tap findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+    dict set macro_taps $macro [list $tap "" 0.0 [list $buffer_x $pin_y]]
+    incr index
+  }
+
+  set branch_delay 75.0
+  set wire_ps_per_um 0.3
+  set reach_penalty 0.2
+  for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach macro [lsort [dict keys $macro_pins]] {
+      lassign [dict get $macro_taps $macro] tap tap_net tap_distance buffer_point
+      set target [expr {[macro_arrival [dict get $macro_drivers $macro]] - $lead}]
+      lassign $buffer_point pin_x pin_y
+      set delay $branch_delay
+      if {$tap_net ne ""} {
+        set delay [expr {[macro_arrival [dict get $macro_pins $macro]] - [lindex [dict get $tree_nets $tap_net] 0] \
+          - $wire_ps_per_um * $tap_distance}]
+      }
+      set best ""
+      dict for {name data} $tree_nets {
+        lassign $data arrival points
+        if {$arrival <= 0} {
+          continue
+        }
+        foreach point $points {
+          lassign $point x y
+          set distance [block_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+          set miss [expr {abs($arrival + $delay + $wire_ps_per_um * $distance - $target) + $reach_penalty * $distance}]
+          if {$best eq "" || $miss < $best_miss - 1.0} {
+            set best $name
+            set best_miss $miss
+            set best_distance $distance
+            set location $point
+          }
+        }
+      }
+      if {$best ne $tap_net} {
+        puts [format "Tapping %s from %s (%.1f ps, %.0f um) for %.1f ps" $macro $best \
+          [lindex [dict get $tree_nets $best] 0] $best_distance $target]
+        set input [$tap findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect [$block findNet $best]
+        $tap setLocation {*}$location
+        $tap setPlacementStatus PLACED
+        dict set macro_taps $macro [list $tap $best $best_distance $buffer_point]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack -max
+  }
+}
+
+# Each memory's clock arrival against the mean of its registers
+proc report_macro_offsets {tag macro_pins macro_drivers} {
+  sta::worst_slack -max
+  set offsets {}
+  foreach macro [lsort [dict keys $macro_pins]] {
+    set arrival [macro_arrival [dict get $macro_pins $macro]]
+    set drivers [macro_arrival [dict get $macro_drivers $macro]]
+    lappend offsets [expr {$arrival - $drivers}]
+    puts [format "%-50s clock %7.1f ps  registers %7.1f ps  offset %6.1f ps" $macro $arrival $drivers \
+      [expr {$arrival - $drivers}]]
+  }
+  puts [format "FIGURE %s macro_offset_ps min %.1f mean %.1f max %.1f" $tag \
+    [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
+}
