@@ -75,7 +75,9 @@ Engine ports
      - in
      - 2, 3, 3, 4
      - ``clk_fabric``
-     - transfer attributes
+     - transfer attributes; the register port reads ``ahb_htrans[1]``
+       only (BUSY is taken as IDLE) and ignores ``ahb_hburst`` and
+       ``ahb_hprot``
    * - ``ahb_hwdata``, ``ahb_hrdata``
      - in, out
      - 32

@@ -15,9 +15,11 @@ $(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_
 # round it; its GDS takes in the partition's.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),4_1_cts,engine_cts,$(ENGINE_BUILD)/3_2_place.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_1_grt,engine_global_route,$(ENGINE_BUILD)/4_1_cts.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_2_route,detail_route,$(ENGINE_BUILD)/5_1_grt.odb,$(ENGINE_SDC_FILES)))
+# The engine's first routed pass caps the detailed router at four passes
+# (run record r11) and goes to the finishing stage without the closure ECO.
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_2_route,detail_route,$(ENGINE_BUILD)/5_1_grt.odb,$(ENGINE_SDC_FILES),FLOW_DRT_END_ITER=3))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_3_eco,eco,$(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_2_route))
 
 # The finishing stage writes the hand-off files beside final.odb
 PART_HANDOFF := $(addprefix $(PART_BUILD)/final.,v def sdc spef gds)

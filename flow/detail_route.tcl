@@ -26,9 +26,15 @@ if {$overflow > $overflow_allowance} {
   error "The global route has $overflow overflows, over the allowance of $overflow_allowance"
 }
 
-# route
+# Route. A level may cap the router's passes (FLOW_DRT_END_ITER) for a
+# first pass that must end in time, with the violations it leaves counted.
+set end_iteration {}
+if {[info exists ::env(FLOW_DRT_END_ITER)] && $::env(FLOW_DRT_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(FLOW_DRT_END_ITER)]
+  puts "FIGURE route end_iteration $::env(FLOW_DRT_END_ITER)"
+}
 detailed_route -output_drc $build/reports/5_2_route.drc.rpt -output_maze $build/reports/5_2_route.maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 1 -verbose 1 {*}$end_iteration
 
 # every net routed, no antenna left
 check_antennas -report_file $build/reports/5_2_route.antenna.rpt

@@ -3,7 +3,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build/5_3_eco.odb
+# The closure ECO's database, or the detailed route's at a level whose
+# ECO stage is not in its chain (FLOW_FINISH_INPUT)
+set input 5_3_eco
+if {[info exists ::env(FLOW_FINISH_INPUT)]} {
+  set input $::env(FLOW_FINISH_INPUT)
+}
+load_corners $build/$input.odb
 set block [ord::get_db_block]
 
 # Fill every row with plain fillers. Decap cells placed after routing can

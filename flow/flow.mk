@@ -87,13 +87,14 @@ $(ENGINE_BUILD)/synth/1_synth.v: $(ENGINE_BUILD)/sig/1_synth
 	$(call synth_stage,ldpc_engine,$(ENGINE_SDC),$(ENGINE_RTL))
 
 # OpenROAD stages, each saving a database
-# $(1) level, $(2) SDC, $(3) database, $(4) script, $(5) inputs, $(6) SDC files
+# $(1) level, $(2) SDC, $(3) database, $(4) script, $(5) inputs, $(6) SDC files,
+# $(7) settings passed to the stage, which count among its inputs
 define database_stage
 $(FLOW_BUILD)/$(1)/sig/$(3): $(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(6) FORCE
-	$$(call sign,$$@,$(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(6))
+	$$(call sign,$$@,$(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(6),$(7))
 
 $(FLOW_BUILD)/$(1)/$(3).odb: $(FLOW_BUILD)/$(1)/sig/$(3)
-	$$(call openroad_stage,$(1),$(4),$(2),$(3))
+	$$(call openroad_stage,$(1),$(4),$(2),$(3),$(7))
 endef
 
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),2_1_floorplan,floorplan,$(PART_BUILD)/synth/1_synth.v,$(PART_SDC_FILES)))

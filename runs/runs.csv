@@ -55,3 +55,9 @@ e19,2026-12-21,a9616a1+,ldpc_engine,cts,-0.2161,-6.48,-0.0349,not routed,,4603,4
 x11,2026-12-21,a9616a1+,ldpc_engine,global_route,,,,6538,,,,engine global route with the partition's stage script: 67 nets drawn straight over partitions where only M7 (north-south) is free; repair buffers then failed legalization over the partitions (DPL-0036); see r11
 x12,2026-12-21,a9616a1+,ldpc_engine,global_route,,,,792,,,,engine global route with 38 crossing repair buffers moved into the bands south and north of the partitions; clk_test and one clock net still crossed; stopped; see r11
 e20,2026-12-21,a9616a1+,ldpc_engine,global_route,-0.1302,-5.73,-0.0818,66,,4680,43979,engine global route with crossing buffers moved (40) and three port-net sinks buffered in the bands; worst setup on llr_valid and llr_last inputs, worst hold on llr_data inputs at FF; see r11
+p17s,2026-12-21,55c51c6,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on the final netlist (p17f) with SS cell delays: 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 30 min in Icarus
+p17t,2026-12-21,55c51c6,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on the final netlist (p17f) with FF cell delays: 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 32 min in Icarus
+x13,2026-12-21,55c51c6+,ldpc_part,eco,,,,,15512 at 60% of the first pass,,,fourth closure ECO with every net's guides kept; killed by the kernel at 38 GB beside the engine's sign-off run; see r11
+x14,2026-12-21,55c51c6+,ldpc_engine,detail_route,,,,66 (global route),32558 after the third pass,,,engine detailed route without a pass limit on 10 threads: 42120 41296 then 32558 violations in 70 minutes; stopped to route within the session; see r11
+e21,2026-12-21,55c51c6+,ldpc_engine,detail_route,,,,66 (global route),23289,4680,43979,engine detailed route capped at four passes on 14 threads (64 min; 21 GB peak): 42120 30316 32558 23289 violations; most in the west column beside the input memories' pins and in the east column; see r11
+e22,2026-12-21,55c51c6+,ldpc_engine,final,-0.1702,-24.3,-0.0568,,23289 (router),4680,43979,engine fill hand-off files and GDS (454 MB with the partition's GDS from p17f) from e21; flow figures on extracted wires; see r11

@@ -111,6 +111,10 @@ proc has_load {name} {
   } else {
     set net [get_nets -quiet $name]
   }
+  # an output on no net (the tree builder's dummy loads) drives nothing
+  if {$net eq "NULL" || [llength $net] == 0} {
+    return 0
+  }
   if {[llength $net] != 1} {
     return 1
   }

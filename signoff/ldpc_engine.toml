@@ -102,6 +102,14 @@ scheme = "qualified"
 from = ["u_ahb_regs/index_q*", "u_ahb_regs/write_q*", "u_ahb_regs/wdata_q*", "u_ahb_regs/core_rdata_q*"]
 reason = "address, direction and write data are held while the request is high, and the read data while the acknowledge is high"
 
+# AHB-Lite slave inputs that the register port does not need: it answers
+# every burst as single transfers, ignores protection, and treats BUSY as
+# IDLE, so only HTRANS[1] is read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the register port answers each NONSEQ or SEQ transfer on its own, reads HTRANS[1] only (BUSY is taken as IDLE) and has no use for HBURST and HPROT, as the interface's port table says"
+
 # scan lockup latches between the levels' phases
 [[allow]]
 what = "latch"

@@ -7,31 +7,34 @@ positions, one in each of four copies of the hardened partition `ldpc_part`.
 It runs layered offset min-sum at 1.125 GHz in ASAP7 and takes one 1,408-bit
 position every 116 cycles, about 13.7 Gb/s of coded data.
 
-![ldpc_part after global placement](runs/ldpc_part_place_p17.png)
+![ldpc_engine after its first routed pass](runs/ldpc_engine_route_e21.png)
 
-`ldpc_part` after global placement (run p17): posterior memories in the
-outer columns above the check memories, FIFO memories against the north
-edge, the 64 check lanes (green), the rotator (yellow), the west and east
-links (orange, cyan, with their output registers along the edges) and the
-check memories' record logic (pink). The engine after global placement
-(run e14) is in `runs/ldpc_engine_place_e14.png`.
+`ldpc_engine` after its first routed pass (run e21): the four partitions,
+the input memories and `llr_ingress` in the west column, `decision_egress`
+(red) in the east column, and the test clock unit, window control and
+lockup latches in the south strip. The partition after global placement
+(run p17) is in `runs/ldpc_part_place_p17.png`.
 
-**The design is not signed off.** The partition is routed, with no
-violation left by the router, and has a GDS, hand-off files and its views
-(runs p17 to p17f, run record r10). Its sign-off run fails setup by 112 ps,
-hold by 30 ps at FF, the transition limit on 207 pins, the clock slew
-limit on 32 link port registers and the IR limit (1.70% against 0.6%), and
-passes placement, grid, macros, routing, DRC, LVS, equivalence, crossings
-and the constraint checks. The engine has reached global placement. The
-figures below come from commit `43a1edc` (runs p17 to p17f) unless a row
-names another source.
+**The design is not signed off.** Both levels now have a routed database
+and a GDS. The partition is routed with no violation left by the router
+(runs p17 to p17f, run record r10); its sign-off run fails setup by
+112 ps, hold by 30 ps at FF, the transition limit on 207 pins, the clock
+slew limit on 32 link port registers and the IR limit (1.70% against
+0.6%). Its closure ECO stage (`flow/eco.tcl`) has not yet routed to the
+end (runs x06 to x08, x13). The engine has its clock tree balanced against
+the partitions' insertion delay, a global route round the partitions and a
+first detailed route capped at four passes that leaves 23,289 violations,
+mostly beside the input memories' pins in the west column (runs e19 to
+e22, run record r11); its sign-off run on that layout is recorded below.
+The figures below come from commit `43a1edc` (partition, runs p17 to
+p17f) and from the runs a row names.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -112.2 ps in func at SS on extracted wires (922 of 28,341 endpoints, TNS -15.0 ns), output setup -16.8 ps (paths through memories are estimates, from typical-only views); engine -20.7 ps at placement | sign-off run p17f, run e14 |
-| Hold | not negative at SS and FF with 8 ps | partition -3.3 ps at SS, -17.6 ps at TT, -29.7 ps at FF on up to 7 endpoints | sign-off run p17f |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -112.2 ps in func at SS on extracted wires (922 of 28,341 endpoints, TNS -15.0 ns), output setup -16.8 ps (paths through memories are estimates, from typical-only views); engine -170.2 ps at SS on the flow's extraction of its first routed pass (TNS -24.3 ns), worst at the `llr_valid` and `llr_last` inputs | sign-off run p17f, run e22 |
+| Hold | not negative at SS and FF with 8 ps | partition -3.3 ps at SS, -17.6 ps at TT, -29.7 ps at FF on up to 7 endpoints; engine -56.8 ps at FF (flow) | sign-off run p17f, run e22 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass at both levels | `signoff --only bench`, commit 43a1edc |
 | Coverage | 90% of lines and branches | engine 100% lines, 99.4% branches; partition 100%, 99.6% | `signoff --only coverage`, commit 7b9a1c4 |
@@ -42,9 +45,11 @@ names another source.
 | Scan chains | at most 1,000 flops, within 5% | 64 chains of 208 to 209 flops a partition segment, 886 a whole chain | run p17 |
 | Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
 | Shift phases | 1.0 ns a step at TT | 0.977 to 0.998 ns at TT, 1.46 to 1.49 ns at SS, 0.71 to 0.73 ns at FF, synthesized netlist (estimate) | `make phase-spacing` |
-| Size | about 128,000 cells, 68 macros | 4 x 93,321 + 42,117 cells, 68 macros | runs p17, e14 |
+| Size | about 128,000 cells, 68 macros | 4 x 93,321 + 42,176 cells placed, 68 macros; 4 x 101,476 + 43,979 routed | runs p17, p17r, e18, e21 |
 | Partition clock tree | memories about 50 ps ahead of their registers | 11.8 to 86.7 ps ahead at SS (mean 51.4 ps); register skew 97.4 ps at SS and 88.0 ps at FF on extracted wires; 5,772 hold buffers | run p17f, `make part-clock-report` |
 | Partition routing | M1 to M6, no violation | 90 overflows at global route; no violation and no antenna violation after detailed route; sign-off routing and LVS pass | runs p17g, p17r, p17f |
+| Engine clock tree | balanced against the partitions' insertion delay from their views | partitions' registers -9 to +22 ps from the engine's mean at SS, +44 to +80 ps at FF; engine mean latency 898 ps at SS; memories 43 to 51 ps ahead of their registers | run e19 |
+| Engine routing | M1 to M7, no violation | 66 overflows at global route; 23,289 violations after a detailed route capped at four passes | runs e20, e21 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.385% on the routed database; engine 0.86% on a placed database (estimates, typical-only memory models) | `scripts/shift_ir.sh`, runs p17f and e16 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | func SS -86.6 ps on scan paths into SI pins; shift hold fails with ideal clocks; on placed databases only | `make flat-timing-placed`, placed p07 and e16 |
 | Functional IR | 0.6% in the partition, 1.8% in the engine | partition 1.70% (VDD), 1.58% (VSS) at a FIFO memory against the north edge | sign-off run p17f |
@@ -76,9 +81,21 @@ Open, each listed in `signoff/pending`:
   functional IR limit at the FIFO memories against the north edge. The
   global route still starts the detailed route with 90 overflows at the
   check memories' corners.
-- The engine has no clock tree or routing stages; its tree must balance
-  the partitions' insertion delay from their views, which are now written
-  from the routed partition.
+- The partition's closure ECO (`flow/eco.tcl`: clock buffers among the
+  slow port registers, transition, setup and hold repair on extracted
+  wires, incremental route) has not yet routed to the end (runs x06 to
+  x08 and x13). The IR miss needs a denser M5 grid and vias to M6, so the
+  partition's next pass starts again from its power grid.
+- The engine's first routed pass leaves 23,289 detailed-route violations
+  after four passes, most beside the input memories' pins in the west
+  column and in `decision_egress` in the east column; its tree reaches
+  898 ps at SS with about 300 ps of spread among its own registers, and
+  the inputs `llr_valid` and `llr_last` miss setup by up to 170 ps in the
+  flow. Its equivalence check fails on the 64 lockup latches that follow
+  the top's scan segments, whose input the layout's stitch chooses.
+- The engine's stages after placement were run one at a time this pass
+  (run record r11); the partition's routed database predates the scripts'
+  latest changes, so `make` rebuilds both from their clock trees.
 - The 1 ns phase spacing holds only at TT: a fixed delay line gives 0.54 ns
   between the closest edges at SS and 0.71 ns at FF.
 - Both levels are about three times the plan's cell count.
@@ -88,10 +105,11 @@ the BIST run on the netlists (`make scan-sim-part`, `scan-sim-engine`,
 `bist-netlist`, run record r08), shift IR (`make shift-ir`) and flat timing
 (`make flat-timing`), each refusing a bad input (`scan-sim-part-fail`,
 `bist-netlist-fail`, `shift-ir-fail`, `flat-timing-fail`). On the routed
-partition the scan simulation passes with 0 mismatches over 117,363 bits
-and BIST passes. Flat timing has run on placed databases only. `make
-signoff` runs the partition's whole sign-off and these checks on finished
-layouts, and fails while the engine has no routing stages.
+partition the scan simulation passes with 0 mismatches over 117,363 bits,
+the load, capture and unload run with SS and with FF cell delays passes
+with 0 mismatches over 27,233 bits each (runs p17s, p17t), and BIST
+passes. `make -k signoff` runs both levels' whole sign-off and these
+checks on finished layouts.
 
 ## Building and testing
 
@@ -107,11 +125,17 @@ placement with the floorplan check, runs `signoff run --early` on the
 placed partition and on the engine's synthesized netlist, and checks the
 test clock's phase spacing. It takes about an hour on 8 threads.
 
-`make engine-place` takes the engine through global placement with the
-partition's views. `make part-final` takes the partition through its clock
-tree, routing and finishing stages to its hand-off files (GDS, DEF,
-netlist, SPEF, SDC), and `make part-views PART_VIEW_SOURCE=final` writes
-its LEF and one Liberty view a corner from them.
+`make part-final` takes the partition through its clock tree, routing,
+closure ECO and finishing stages to its hand-off files (GDS, DEF, netlist,
+SPEF, SDC), and `make part-views` writes its LEF and one Liberty view a
+corner from them, each corner in a session of its own. `make engine-place`
+takes the engine through global placement with those views, and `make
+engine-final` through its clock tree, global route round the partitions,
+detailed route (capped at four passes in this first pass) and finishing
+stage to its hand-off files, the GDS with the partition's streamed in.
+Each stage reruns when the content of its inputs changes. A full pass
+needs about 36 GB of memory for the partition's detailed route: run one
+detailed route at a time.
 
 The project needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
