@@ -48,7 +48,7 @@ that covers the row and its result so far.
      - With 1 ns steps at TT, phase 4 rises 6.0 ns after phase 0 at SS and misses the next rising edge of phase 0.
      - serious
      - Delay line sized for 1.0 ns at TT; the return is captured on the falling edge of phase 0; ``clk_test`` has a 50% duty cycle.
-     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). Shift timing at SS and FF on final netlists: not run yet, since the engine is not routed. The flat timing script (``make flat-timing``) has run on placed databases only. The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
+     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). On the partition's final netlist (run p17f) the timed load, capture and unload passes with SS and with FF cell delays (0 mismatches over 27,233 bits each, runs p17s and p17t). Shift timing of the routed engine through the partition's views (sign-off run s02): setup passes (+566 ps at SS, +1,620 ps at FF) and hold misses by 474 ps at SS and 360 ps at FF on the path from the reset synchronizer's flop, where a top scan segment ends, into its lockup latch. Flat shift timing on the finished layouts misses setup by 2.6 ns at SS from ``scan_en``, not yet read further (run record r11). The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
    * - 7
      - Delayed pulses are still in the line when ``scan_en`` changes, so some levels shift one bit more than others.
      - serious
@@ -78,7 +78,7 @@ that covers the row and its result so far.
      - Shift IR was limited only as a sum of two levels, so each level could use 3%.
      - moderate
      - Shift IR shares of 0.75% in the partition and 2.25% in the top.
-     - Shift IR script (``make shift-ir``) on placed databases: partition 0.39% against 0.75% (estimate, typical-only memory models), engine 0.86% against 2.25% (estimate). Not run on routed databases yet.
+     - Shift IR script (``make shift-ir``): partition 0.385% (VDD) and 0.362% (VSS) against 0.75% on its routed database, fed at the routed engine's M7 straps (run p17i; estimate, typical-only memory models); engine 0.86% against 2.25% on a placed database (estimate); the engine's run on its routed database had not ended at this record.
    * - 13
      - After a reset the first position is discarded and the next is coupled to it as if its state bits were known zeros; a dropped position pairs its successor with the wrong predecessor.
      - serious

@@ -138,3 +138,126 @@ routes incrementally.
   ``SE`` pin without an access point (DRT-1231). The stage now keeps every
   net's guides and, when the router stops, takes the wires off the nets
   whose pins lack an access point and routes once more.
+- x13: with every net's guides kept, the first pass reached 60% with
+  15,512 violations and was killed by the kernel at 38 GB, beside the
+  engine's sign-off run. The partition's sign-off figures are still those
+  of run p17f.
+
+Engine detailed route (x14, e21) and finish (e22)
+-------------------------------------------------
+
+Without a pass limit (run x14, 10 threads) the router left 42,120,
+41,296 and then 32,558 violations after its first three passes, about 10
+to 25 minutes each, and was stopped. The stage now takes a pass limit
+from the level's settings (``FLOW_DRT_END_ITER``, 3 for the engine, that
+is four passes) so that the first pass ends in time with its violations
+counted (run e21, 14 threads, 64 minutes, 21 GB at its peak):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42120.
+   [INFO DRT-0199]   Number of violations = 30316.
+   [INFO DRT-0199]   Number of violations = 32558.
+   [INFO DRT-0199]   Number of violations = 23289.
+
+After the second pass, 17,243 of the 26,295 markers lay in the west
+column between x 25 and 50 um and y 50 and 100 um, beside the pins of the
+input memories (``MY``, pins on their east edge at x 35.4 um), where
+``llr_ingress`` packs its 512 write and 512 read data bits; most of the
+rest lay in the east column's ``decision_egress`` logic (x 775 to 825 um).
+The global route had seen only 66 overflows there: the memories' pin
+edge needs room that the column's 35 um beside them does not give.
+
+The finishing stage filled the rows, wrote the hand-off files and
+streamed the GDS with the partition's GDS of run p17f (454 MB). The
+flow's figures on its own extraction:
+
+.. code-block:: text
+
+   FIGURE final wns_ps -170.2 tns_ps -24319.0 hold_SS_ps 6.7 hold_FF_ps -56.8 hold_tns_ps -2959.6
+   FIGURE final hold_buffers 874
+
+Own checks on the finished layouts
+----------------------------------
+
+Flat timing (``scripts/flat_timing.sh`` on the engine's final netlist
+and SPEF of run e22 with four copies of the partition's of run p17f, in
+``sta``, every loaded driver annotated; the tree builder's dummy loads,
+whose outputs are on no net, are counted as unloaded):
+
+.. code-block:: text
+
+   FIGURE flat_timing func SS setup_wns_ps -871.3 setup_tns_ps -95138.5 hold_wns_ps -131.0 hold_tns_ps -2244.3
+   FIGURE flat_timing func FF setup_wns_ps -364.9 setup_tns_ps -697.5 hold_wns_ps -129.8 hold_tns_ps -5985.7
+   FIGURE flat_timing shift SS setup_wns_ps -2642.2 setup_tns_ps -131005931.1 hold_wns_ps -2606.7 hold_tns_ps -191417.8
+   FIGURE flat_timing shift FF setup_wns_ps -388.5 setup_tns_ps -7435413.0 hold_wns_ps -1582.9 hold_tns_ps -111850.1
+
+In func the worst paths run from ``scan_in`` pins to AHB registers' scan
+inputs under the one-cycle bound between the clocks (-871 ps): the port's
+delay is counted from a register's clock arrival (870 ps), which the
+bound's ``-ignore_clock_latency`` does not take back, as with the resets
+before. The worst functional paths run from ``llr_ingress`` into
+``u_part0``'s west link and on to its ``west_out_data`` registers
+(-308 ps), the link paths that miss in the partition alone by 112 ps;
+hold misses by 131 ps from the partitions' BIST failure flags into
+``mbist_ctrl``. In shift the worst paths start at ``scan_en`` (-2.6 ns at
+SS); these were not read further in this pass.
+
+Shift IR (``scripts/shift_ir.sh`` at the shift simulation's activity) on
+the partition of run p17f, fed where the engine's final M7 straps cross
+its M6 straps: 0.385% (VDD) and 0.362% (VSS) against 0.75%, the same as on
+the placed engine's grid.
+
+The load, capture and unload simulation of the partition's final netlist
+passes at SS and FF (runs p17s, p17t): 0 mismatches over 27,233 compared
+bits each, and the capture cycle leaves no unknown among its 13,343 bits.
+
+In capture, setup passes (+1,242 ps at SS, +1,078 ps at FF) and hold
+misses by 474 ps at SS and 360 ps at FF:
+
+.. code-block:: text
+
+   FIGURE flat_timing capture SS setup_wns_ps 1242.5 setup_tns_ps 0.0 hold_wns_ps -474.0 hold_tns_ps -4785.7
+   FIGURE flat_timing capture FF setup_wns_ps 1077.7 setup_tns_ps 0.0 hold_wns_ps -360.2 hold_tns_ps -7229.8
+
+Engine sign-off (runs s01, s02)
+-------------------------------
+
+``signoff run signoff/ldpc_engine.toml --only logic`` (run s01, in
+``build/signoff/ldpc_engine_logic``): size passes; structure failed on
+the eight AHB inputs the register port does not read, and passes once they
+are listed (a rerun of structure alone); equivalence and the RTL match fail
+on the 64 lockup latches behind the top's scan segments (``g_lockup[0]``),
+whose input the layout's stitch chooses; crossings fails on two top
+segments that end on ``clk_fabric`` flops (``u_ahb_regs.arrived_in_reset_q``
+and the reset synchronizer's ``u_reset_sync.u_core_fabric.q``) ahead of a
+lockup latch clocked by ``clk_core``, and on one that ends on
+``u_ahb_regs.index_q``. Holding the lockups' clock pins in the equivalence
+check (by cell name; the instance patterns matched nothing) made 129
+latches differ, and was not kept.
+
+``signoff run signoff/ldpc_engine.toml --only layout,timing`` (run s02, in
+``build/signoff/ldpc_engine_lt``): placement, power, grid and IR pass,
+the IR at 1.62% (VDD) and 1.48% (VSS) against 1.8%, fed over the 105 M9
+pin shapes of each rail at the bumps (an estimate: the memories and the
+partitions count with the power their views and the limits state). Its
+timing folders give the worst slack by mode and corner through the
+partition's views of run p17f:
+
+.. code-block:: text
+
+   func SS: setup -0.898 ns (scan_in[42] to u_ahb_regs/ahb_hrdata[2] SI), hold -0.107 ns (u_part0/bist_fail[9] to u_mbist_ctrl/fail_map[9])
+   func TT: setup -0.575 ns, hold -0.111 ns (same endpoints)
+   func FF: setup -0.389 ns, hold -0.117 ns (same endpoints)
+   shift SS: setup +0.566 ns, hold -0.474 ns (u_reset_sync/u_core_fabric/q to a g_lockup[0] latch)
+   shift TT: setup +1.253 ns, hold -0.405 ns
+   shift FF: setup +1.620 ns, hold -0.360 ns
+
+Of the items that had reported when this record was written: placement,
+power, grid, IR, macros, parasitics and corners pass; electrical fails
+(173 pins over the 320 ps transition limit at SS, worst 2.385 ns at the
+select input of the tree builder's copy of the fabric clock multiplexer
+in the west column, and ``clk_test`` at 192.8 fF against 184.3 fF);
+slack fails as above, with 939 of 10,602 endpoints missing func setup at
+SS (TNS -41.5 ns), 26 missing func hold at SS and 46 missing shift hold at
+SS. Routing, clocks and the constraint items had not reported.

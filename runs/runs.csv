@@ -61,3 +61,11 @@ x13,2026-12-21,55c51c6+,ldpc_part,eco,,,,,15512 at 60% of the first pass,,,fourt
 x14,2026-12-21,55c51c6+,ldpc_engine,detail_route,,,,66 (global route),32558 after the third pass,,,engine detailed route without a pass limit on 10 threads: 42120 41296 then 32558 violations in 70 minutes; stopped to route within the session; see r11
 e21,2026-12-21,55c51c6+,ldpc_engine,detail_route,,,,66 (global route),23289,4680,43979,engine detailed route capped at four passes on 14 threads (64 min; 21 GB peak): 42120 30316 32558 23289 violations; most in the west column beside the input memories' pins and in the east column; see r11
 e22,2026-12-21,55c51c6+,ldpc_engine,final,-0.1702,-24.3,-0.0568,,23289 (router),4680,43979,engine fill hand-off files and GDS (454 MB with the partition's GDS from p17f) from e21; flow figures on extracted wires; see r11
+f01,2026-12-21,cf48795,flat,flat_timing,-0.8713,-95.1,-0.1310,,,,,flat timing of engine e22 with four copies of partition p17f: func SS setup -871.3 ps and hold -131.0 ps; func FF -364.9 and -129.8; shift SS -2642 and -2607; shift FF -389 and -1583; capture setup passes and hold -474 (SS) -360 (FF); see r11
+p17i,2026-12-21,cf48795,ldpc_part,shift_ir,,,,,,,,shift IR of partition p17f fed at the crossings of the engine's final M7 straps (e22): 0.385% VDD and 0.362% VSS against 0.75%
+s01,2026-12-21,55c51c6+,ldpc_engine,signoff_logic,,,,,,,,signoff --only logic on e22: size passes; structure fails on 8 unread AHB inputs (passes once listed); equiv and rtl fail on 64 lockup latches after the top's scan segments; crossings fails on top segments ending on clk_fabric flops; see r11
+s02,2026-12-21,55c51c6+,ldpc_engine,signoff_layout_timing,-0.898,,-0.474,,,,,signoff --only layout,timing on e22: placement power grid and IR (1.62%) pass; func setup -0.898 ns at SS on scan_in into AHB scan inputs; func hold -0.107 ns at SS; shift hold -0.474 ns at SS; see r11
+x15,2026-12-21,a9616a1+,ldpc_engine,cts_probe,,,,,,,,probe of the stock tree on e18: partition pins fed about 680 ps after the clock port through 13 delay buffers ahead of u_part0's mode multiplexer; engine registers 338 to 820 ps; not saved; see r11
+x16,2026-12-21,a9616a1+,ldpc_engine,grt_probe,,,,28756,,,,probe of the global router's CUGR mode on e19's tree: 28756 wire overflows against 6538 with the default router; not kept
+x17,2026-12-21,55c51c6,ldpc_engine,grt_probe,,,,73,,,,probe of the crossing moves with port-net sinks buffered on e19's tree: clk_test routed up the west column on M7 with no overflow; 73 left in llr_ingress
+p17e,2026-12-21,a9616a1,ldpc_part,views,,,,,,,,views rewritten from the finished partition (p17f) one corner a session after an engine placement target had rewritten them from the placed one; max_clock_tree_path 409 ps at SS and 272 ps at FF
