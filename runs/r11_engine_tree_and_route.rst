@@ -260,4 +260,9 @@ select input of the tree builder's copy of the fabric clock multiplexer
 in the west column, and ``clk_test`` at 192.8 fF against 184.3 fF);
 slack fails as above, with 939 of 10,602 endpoints missing func setup at
 SS (TNS -41.5 ns), 26 missing func hold at SS and 46 missing shift hold at
-SS. Routing, clocks and the constraint items had not reported.
+SS. Constrained passes. Clocks fails: port registers spread 156 ps from
+the mean at SS against 44 ps (195 of 343, worst ``u_llr_ingress``'s input
+registers), the lockup latches' clock slew reaches 178 ps at TT against
+60 ps (27 pins), and in shift the reset synchronizer's first stage is
+clocked 778 ps before the mean. Routing, sdc and exceptions had not
+reported when the run was stopped at the end of the session.

@@ -50,7 +50,7 @@ p17f) and from the runs a row names.
 | Partition routing | M1 to M6, no violation | 90 overflows at global route; no violation and no antenna violation after detailed route; sign-off routing and LVS pass | runs p17g, p17r, p17f |
 | Engine clock tree | balanced against the partitions' insertion delay from their views | partitions' registers -9 to +22 ps from the engine's mean at SS, +44 to +80 ps at FF; engine mean latency 898 ps at SS; memories 43 to 51 ps ahead of their registers | run e19 |
 | Engine routing | M1 to M7, no violation | 66 overflows at global route; 23,289 violations after a detailed route capped at four passes | runs e20, e21 |
-| Engine sign-off | SIGNOFF PASS | fails: func setup -0.898 ns at SS (939 of 10,602 endpoints), func hold -0.107 ns, shift hold -0.474 ns at SS, transition (173 pins) and one capacitance, equivalence and RTL match (64 lockup latches), crossings (scan segments ending on `clk_fabric` flops); passes placement, power, grid, IR, macros, parasitics, corners, size, structure; DRC and LVS not run | sign-off runs s01, s02 |
+| Engine sign-off | SIGNOFF PASS | fails: func setup -0.898 ns at SS (939 of 10,602 endpoints), func hold -0.107 ns, shift hold -0.474 ns at SS, transition (173 pins) and one capacitance, clocks (port-register skew 156 ps, lockup-latch clock slew 178 ps), equivalence and RTL match (64 lockup latches), crossings (scan segments ending on `clk_fabric` flops); passes placement, power, grid, IR, macros, parasitics, corners, constrained, size, structure; routing, sdc and exceptions did not report; DRC and LVS not run | sign-off runs s01, s02 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.385% on the routed database fed at the routed engine's straps; engine 0.86% on a placed database (estimates, typical-only memory models) | `scripts/shift_ir.sh`, runs p17i and e16 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | on the finished layouts: func SS setup -871.3 ps (scan_in into AHB scan inputs under the bound between the clocks), -307.9 ps on `llr_ingress` into `u_part0`'s link, hold -131.0 ps; shift setup -2.6 ns at SS from `scan_en`, hold -2.6 ns; capture setup passes, hold -474 ps at SS | `scripts/flat_timing.sh`, run f01 (engine e22, partition p17f) |
 | Functional IR | 0.6% in the partition, 1.8% in the engine | partition 1.70% (VDD), 1.58% (VSS) at a FIFO memory against the north edge; engine 1.62% (VDD), 1.48% (VSS) fed at its bumps (estimate) | sign-off runs p17f, s02 |
