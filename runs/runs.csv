@@ -69,3 +69,7 @@ x15,2026-12-21,a9616a1+,ldpc_engine,cts_probe,,,,,,,,probe of the stock tree on 
 x16,2026-12-21,a9616a1+,ldpc_engine,grt_probe,,,,28756,,,,probe of the global router's CUGR mode on e19's tree: 28756 wire overflows against 6538 with the default router; not kept
 x17,2026-12-21,55c51c6,ldpc_engine,grt_probe,,,,73,,,,probe of the crossing moves with port-net sinks buffered on e19's tree: clk_test routed up the west column on M7 with no overflow; 73 left in llr_ingress
 p17e,2026-12-21,a9616a1,ldpc_part,views,,,,,,,,views rewritten from the finished partition (p17f) one corner a session after an engine placement target had rewritten them from the placed one; max_clock_tree_path 409 ps at SS and 272 ps at FF
+x18,2026-12-21,a9616a1+,ldpc_engine,cts_probe,,,,,,,,diagnostic sessions on the engine's tree database: one chain stage ahead of the registers moved one register 9 ps and the mean 3 ps; register arrivals 500 to 800 ps; clock-net and clone listings; not saved
+f00,2026-12-21,55c51c6+,flat,flat_timing,,,,,,,,first two flat timing runs on the finished layouts: one stopped on an output pin on no net (invalid command NULL) and one refused 3901 such pins of the tree builder's dummy loads as unannotated; the script now counts them as unloaded; see r11
+s00,2026-12-21,55c51c6+,ldpc_engine,signoff_early,,,,,,,,signoff --early on the engine's synthesized netlist after the reset input delay change: lock exceptions constrained sdc pass
+s03,2026-12-21,55c51c6+,ldpc_engine,signoff_equiv,,,,,,,,equivalence trials holding the lockup latches' clock pins: three instance patterns matched nothing and the cell pattern made 129 latches differ; not kept; structure passed with the AHB inputs listed; see r11
