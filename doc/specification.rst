@@ -539,13 +539,26 @@ cell of the line. You run the check with ``make phase-spacing``.
 Memory BIST runs March C- on all 68 macros in parallel from a common address
 counter and data background. It is started and read over AHB.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``c2f56f0``. A later change
+needs its reason from a report, a design review row or a failing test, named
+in its commit.
+
 Floorplan
 ---------
 
-The partition's first estimate is 28,000 cells (about 4,000 um2) and 6,400
-um2 of macros at 53% utilization, about 19,600 um2. The outline is about 125
-um wide and 160 um tall, so the long edges carry the links, and it is
-derived again from the synthesized area at 53%. The links use the west and
+The partition's first estimate was 28,000 cells (about 4,000 um2) and 6,400
+um2 of macros at 53% utilization, about 19,600 um2. The frozen RTL
+synthesizes to 10,801 um2 of cells, and the scan flops that replace the
+plain ones add 973 um2. With 3% for the placement's repair that is 12,127
+um2, and with the 6,389 um2 of the 16 macros 18,516 um2, which needs 34,936
+um2 of core at 53%. At an aspect ratio of 1.3, with the width on the
+1.728 um step and the height on the 8.64 um step of the rows and a 0.54 um
+margin on each side, the outline is 164.16 x 216.00 um and its core
+163.08 x 214.92 um (35,049 um2). The placed partition fills 52.7% of it.
+This outline joins the limits. The long edges carry the links. The links use the west and
 east edges on M4 and M6, the services and the clock the middle of the south
 edge, and the north edge has no pins. No link pin lies 125 um or more above
 the south edge, so that the links run straight through every channel below
@@ -554,7 +567,7 @@ their pin edge (west in R0) facing the lanes, and the two check memories
 sit in the south corners beside the services pins. Macros keep R0 or MY.
 Over the macros only M5 and M6 are free for routing.
 
-The engine is about 843 x 268 um: a 70 um west column (``llr_ingress`` with
+The engine is about 857 x 268 um: an 84 um west column (``llr_ingress`` with
 its two 64x256 macros, ``ahb_regs`` under the north pins), ``u_part0`` to
 ``u_part3`` with 12 um channels (33 um between ``u_part1`` and ``u_part2``), a
 60 um east column (``decision_egress``) and a 35 um south strip
@@ -567,7 +580,10 @@ south. The columns are wider than the first estimate of 45 and 25 um. At
 45 um the ingress logic had a 10 um strip beside its memories' pins and
 could not be legalized, and the egress (about 2,200 um2 of logic, with its
 64-lane rotator and state columns) had paths running the length of a 25 um
-column.
+column. At 70 um the ingress logic crowded the pin edges of its memories,
+where the first detailed route left two thirds of its violations, so the
+column is 84 um and every engine memory keeps a 3.24 um band free of cells
+along its pin edge.
 
 The register-file macros have a 50 ps hold time at every input in their
 typical-only Liberty. Their clock pins are fed about 50 ps before the

@@ -4,7 +4,7 @@ PART_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl
 ENGINE_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl $(PART_VIEWS_LIBS) $(PART_BUILD)/views/ldpc_part.lef
 PART_CLOCK_REPORTS := $(PART_BUILD)/reports/clock_SS.txt $(PART_BUILD)/reports/clock_FF.txt
 
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),4_1_cts,cts,$(PART_BUILD)/3_2_place.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),4_1_cts,cts,$(PART_BUILD)/3_2_place.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_1_grt,global_route,$(PART_BUILD)/4_1_cts.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_2_route,detail_route,$(PART_BUILD)/5_1_grt.odb,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_3_eco,eco,$(PART_BUILD)/5_2_route.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl,$(PART_SDC_FILES)))
@@ -14,7 +14,7 @@ $(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_
 # views; its global route takes the connections that cross a partition
 # round it; its GDS takes in the partition's.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),4_1_cts,engine_cts,$(ENGINE_BUILD)/3_2_place.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_1_grt,engine_global_route,$(ENGINE_BUILD)/4_1_cts.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_1_grt,global_route,$(ENGINE_BUILD)/4_1_cts.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/engine_route.tcl,$(ENGINE_SDC_FILES)))
 # The engine's first routed pass caps the detailed router at four passes
 # (run record r11) and goes to the finishing stage without the closure ECO.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_2_route,detail_route,$(ENGINE_BUILD)/5_1_grt.odb,$(ENGINE_SDC_FILES),FLOW_DRT_END_ITER=3))

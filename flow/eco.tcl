@@ -53,45 +53,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Registers whose clock pin sees more than the slew goal at SS get a clock
-# buffer of their own at the middle of the slow pins of their leaf net. The
-# sign-off limit is 60 ps at TT; the goal leaves room for the new wires.
-set clock_slew_goal 50.0
-set slow_groups [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_slew_goal} {
-    dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set index 0
-set clock_buffer BUFx12f_ASAP7_75t_L
-set group_pins 12
-dict for {net pins} $slow_groups {
-  # the slow pins in runs of at most a dozen along the group's longer side
-  set points {}
-  foreach pin $pins {
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    lappend points [list $pin [block_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [block_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set runs [expr {int(ceil([llength $points] / double($group_pins)))}]
-  set size [expr {int(ceil([llength $points] / double($runs)))}]
-  for {set start 0} {$start < [llength $points]} {incr start $size} {
-    set run [lrange $points $start [expr {$start + $size - 1}]]
-    set x [mean [lmap point $run {lindex $point 1}]]
-    set y [mean [lmap point $run {lindex $point 2}]]
-    set loads [lmap point $run {lindex $point 0}]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads \
-      -location [list $x $y] -buffer_name clkbuf_eco_ -net_name clknet_eco_]]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    puts [format "Clock buffer %s on %s for %d pins at (%.1f, %.1f)" [$buffer getName] $net [llength $run] $x $y]
-    incr index
-  }
-}
+# buffer of their own (flow/macro_clock.tcl). The sign-off limit is 60 ps
+# at TT; the goal leaves room for the new wires.
+set index [buffer_slow_clock_pins 50.0 clkbuf_eco_ clknet_eco_]
 puts "FIGURE eco clock_buffers $index"
 
 # transition and capacitance, then setup at SS and hold at both corners.

@@ -101,6 +101,36 @@ puts "FIGURE cts macros [dict size $macro_pins]"
 set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The tree builder copies the clock multiplexers beside far groups of
+# their registers, which draws clk_test and the select nets across the die
+# (run e22: 2.4 ns of transition at a copy's select input, clk_test over
+# its capacitance limit). Each copy's loads go back to the multiplexer it
+# was copied from, and the long clock wires that this leaves are buffered.
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(u_test_clock_unit/.*)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set target [[$original findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr merged
+}
+puts "FIGURE cts multiplexer_copies_merged $merged"
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 

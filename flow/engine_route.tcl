@@ -5,9 +5,7 @@
 # left 6,538 overflows on 67 such nets (run x11). The repair buffers on
 # those connections move into the strip south of the partitions or the
 # margin north of them, whichever is nearer, and a sink still cut off from
-# its driver gets a buffer of its own there. Clock nets are taken round too:
-# the tree builder's copies of the clock multiplexers stand in the side
-# columns, fed across the partitions.
+# its driver gets a buffer of its own there. Clock nets are taken round too.
 
 # Partition boxes in dbu, and the band of rows south and north of them
 proc partition_boxes {} {

@@ -90,8 +90,8 @@ $(ENGINE_BUILD)/synth/1_synth.v: $(ENGINE_BUILD)/sig/1_synth
 # $(1) level, $(2) SDC, $(3) database, $(4) script, $(5) inputs, $(6) SDC files,
 # $(7) settings passed to the stage, which count among its inputs
 define database_stage
-$(FLOW_BUILD)/$(1)/sig/$(3): $(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(6) FORCE
-	$$(call sign,$$@,$(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(6),$(7))
+$(FLOW_BUILD)/$(1)/sig/$(3): $(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1)/settings.tcl $(6) FORCE
+	$$(call sign,$$@,$(5) $(FLOW_DIR)/$(4).tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1)/settings.tcl $(6),$(7))
 
 $(FLOW_BUILD)/$(1)/$(3).odb: $(FLOW_BUILD)/$(1)/sig/$(3)
 	$$(call openroad_stage,$(1),$(4),$(2),$(3),$(7))
@@ -101,15 +101,15 @@ $(eval $(call database_stage,ldpc_part,$(PART_SDC),2_1_floorplan,floorplan,$(PAR
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),2_2_macros,macro_place,$(PART_BUILD)/2_1_floorplan.odb,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),2_3_pins,pin_place,$(PART_BUILD)/2_2_macros.odb,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),2_4_grid,power_grid,$(PART_BUILD)/2_3_pins.odb,$(PART_SDC_FILES)))
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),3_1_scan,scan_insert,$(PART_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv,$(PART_SDC_FILES)))
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),3_2_place,global_place,$(PART_BUILD)/3_1_scan.odb,$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),3_1_scan,scan_insert,$(PART_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv $(FLOW_DIR)/scan_chains.tcl,$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),3_2_place,global_place,$(PART_BUILD)/3_1_scan.odb $(FLOW_DIR)/scan_chains.tcl,$(PART_SDC_FILES)))
 
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_1_floorplan,floorplan,$(ENGINE_BUILD)/synth/1_synth.v $(PART_BUILD)/views/ldpc_part.lef,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_2_macros,macro_place,$(ENGINE_BUILD)/2_1_floorplan.odb,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_3_pins,pin_place,$(ENGINE_BUILD)/2_2_macros.odb,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_4_grid,power_grid,$(ENGINE_BUILD)/2_3_pins.odb,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_1_scan,scan_insert,$(ENGINE_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(ENGINE_BUILD)/3_1_scan.odb $(PART_VIEWS_LIBS),$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_1_scan,scan_insert,$(ENGINE_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(ENGINE_BUILD)/3_1_scan.odb $(FLOW_DIR)/scan_chains.tcl $(PART_VIEWS_LIBS),$(ENGINE_SDC_FILES)))
 include $(FLOW_DIR)/backend.mk
 
 # Partition views for the engine, one corner a session. They come from the
@@ -118,8 +118,8 @@ include $(FLOW_DIR)/backend.mk
 PART_VIEW_SOURCE ?= final
 PART_VIEW_INPUTS = $(PART_BUILD)/$(PART_VIEW_SOURCE).odb $(if $(filter final,$(PART_VIEW_SOURCE)),$(PART_BUILD)/final.spef)
 
-$(PART_BUILD)/sig/views: $(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES) FORCE
-	$(call sign,$@,$(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(PART_SDC_FILES))
+$(PART_BUILD)/sig/views: $(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/ldpc_part/settings.tcl $(PART_SDC_FILES) FORCE
+	$(call sign,$@,$(PART_VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/ldpc_part/settings.tcl $(PART_SDC_FILES))
 
 $(PART_BUILD)/views/ldpc_part.lef: $(PART_BUILD)/sig/views
 	@mkdir -p $(PART_BUILD)/views

@@ -1,4 +1,7 @@
-# Global routing
+# Global routing. In the engine the connections that cross a partition are
+# taken round it (flow/engine_route.tcl) before the first route and after
+# each repair, and new cells are legalized with the engine's reach for
+# buffers on long wires.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -7,6 +10,17 @@ load_corners $build/4_1_cts.odb
 release_scan_enable
 set block [ord::get_db_block]
 set_cell_choices
+
+if {$level eq "ldpc_engine"} {
+  source [file join [file dirname [info script]] engine_route.tcl]
+  proc legalize {tag} {
+    legalize_around $tag
+  }
+} else {
+  proc legalize {tag} {
+    detailed_placement
+  }
+}
 
 # Take the tree's double-spacing rules off. With them the congested router
 # dropped the rules one clock net at a time (GRT-0273), rerouting the block
@@ -18,9 +32,12 @@ foreach net [$block getNets] {
 }
 
 routing_allowances
+if {$level eq "ldpc_engine"} {
+  legalize grt_start
+}
 
 # Route with congestion allowed, so that a congested block is saved and can
-# be read. Detailed routing refuses a global route with overflow. Each
+# be read; flow/detail_route.tcl counts the overflow that is left. Each
 # extra iteration against overflow takes one to four minutes here.
 set congestion_report $build/reports/5_1_grt.congestion.rpt
 proc route_incremental {body} {
@@ -33,19 +50,22 @@ global_route -congestion_iterations 5 -allow_congestion -congestion_report_file 
 estimate_parasitics -global_routing
 report_corners grt_routed
 
-# repair with the routed parasitics
-repair_design
+# Repair with the routed parasitics. The margins stand for what the global
+# route's estimate misses against extracted wires: sign-off read the
+# partition's worst link path 25 ps slower than the flow did, and 207 pins
+# over the transition limit that this stage had repaired (run p17f).
+repair_design -slew_margin 20 -cap_margin 10
 route_incremental {
-  detailed_placement
+  legalize grt_design
 }
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 25
 with_hold_cells {
   repair_timing -hold -hold_margin 10
 }
 join_fences
 route_incremental {
-  detailed_placement
+  legalize grt_timing
 }
 global_connect
 

@@ -2,8 +2,8 @@
 # before it is built, so that the tree balances the registers alone, and are
 # then fed from a branch of their own, tapped from the tree net whose
 # arrival with the branch lands a lead ahead of the registers that drive the
-# memory's inputs. The engine's clock tree stage uses these; the
-# partition's (flow/cts.tcl) holds the same steps inline.
+# memory's inputs. Both levels' clock tree stages use these, and the
+# closure ECO the buffers for slow clock pins.
 
 # Late clock arrival at a pin at the first corner, in ps
 proc pin_arrival {pin} {
@@ -86,6 +86,35 @@ proc collect_tree_nets {root} {
   return $tree_nets
 }
 
+# The x of the first VDD strap on M5 beyond a memory's edge (side -1 west,
+# 1 east) at height y, 1.5 um clear of the edge, in dbu. A branch buffer
+# draws a large current, and at the end of a row cut by the memory's halo,
+# up to a strap pitch from the nearest strap, it dropped 6.4 mV against the
+# partition's 4.2 mV (grid probe on run p17f).
+proc supply_strap_beside {y edge side} {
+  set block [ord::get_db_block]
+  set start [expr {$edge + $side * [um_block 1.5]}]
+  set best ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > $y || [$box yMax] < $y} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($x - $start) * $side < 0} {
+        continue
+      }
+      if {$best eq "" || abs($x - $start) < abs($best - $start)} {
+        set best $x
+      }
+    }
+  }
+  if {$best eq ""} {
+    return $start
+  }
+  return $best
+}
+
 # Give each memory its branch: a large buffer beside its clock pins, fed
 # from a small tap buffer on the tree net that best meets its target (the
 # mean arrival at its registers less the lead). Three rounds: first with an
@@ -104,9 +133,9 @@ proc tap_macro_clocks {macro_pins macro_drivers tree_nets lead} {
     set pin_x [[$iterm getBBox] xCenter]
     set pin_y [[$iterm getBBox] yCenter]
     if {abs([$box xMin] - $pin_x) < abs([$box xMax] - $pin_x)} {
-      set buffer_x [expr {[$box xMin] - [um_block 3.0]}]
+      set buffer_x [supply_strap_beside $pin_y [$box xMin] -1]
     } else {
-      set buffer_x [expr {[$box xMax] + [um_block 1.0]}]
+      set buffer_x [supply_strap_beside $pin_y [$box xMax] 1]
     }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set branch [odb::dbNet_create $block clknet_macro_$index]
@@ -194,4 +223,47 @@ proc report_macro_offsets {tag macro_pins macro_drivers} {
   }
   puts [format "FIGURE %s macro_offset_ps min %.1f mean %.1f max %.1f" $tag \
     [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Registers whose clock pin sees more than the goal (ps) at the first
+# corner get a clock buffer of their own at the middle of the slow pins of
+# their leaf net, in runs of at most a dozen along the group's longer side.
+# Returns the number of buffers.
+proc buffer_slow_clock_pins {goal buffer_prefix net_prefix} {
+  set slow_groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $goal} {
+      dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  set clock_buffer BUFx12f_ASAP7_75t_L
+  set group_pins 12
+  dict for {net pins} $slow_groups {
+    set points {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      lappend points [list $pin [block_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [block_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set runs [expr {int(ceil([llength $points] / double($group_pins)))}]
+    set size [expr {int(ceil([llength $points] / double($runs)))}]
+    for {set start 0} {$start < [llength $points]} {incr start $size} {
+      set run [lrange $points $start [expr {$start + $size - 1}]]
+      set x [mean [lmap point $run {lindex $point 1}]]
+      set y [mean [lmap point $run {lindex $point 2}]]
+      set loads [lmap point $run {lindex $point 0}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads \
+        -location [list $x $y] -buffer_name $buffer_prefix -net_name $net_prefix]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      puts [format "Clock buffer %s on %s for %d pins at (%.1f, %.1f)" [$buffer getName] $net [llength $run] $x $y]
+      incr index
+    }
+  }
+  return $index
 }

@@ -172,23 +172,22 @@ if {$level eq "ldpc_part"} {
   }
 }
 
-# Cut the rows across the monitor's keep-out, so that no tap or cell lands
-# inside it. The tap command cuts rows only around macros.
-set keepout [odb::dbStringProperty_find $block keepout]
-if {$keepout ne "NULL"} {
-  lassign [$keepout getValue] keep_x0 keep_y0 keep_x1 keep_y1
+# Cut the rows across a box, so that no tap or cell lands inside it. The
+# tap command cuts rows only around macros.
+proc cut_rows {box_x0 box_y0 box_x1 box_y1} {
+  set block [ord::get_db_block]
   set cut 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
+    if {[$box yMax] <= $box_y0 || [$box yMin] >= $box_y1 || [$box xMax] <= $box_x0 || [$box xMin] >= $box_x1} {
       continue
     }
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
-    set west_sites [expr {($keep_x0 - [$box xMin]) / $site_width}]
-    set east_x [expr {[$box xMin] + (($keep_x1 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set west_sites [expr {($box_x0 - [$box xMin]) / $site_width}]
+    set east_x [expr {[$box xMin] + (($box_x1 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
     set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
     set west_x [$box xMin]
     set y [$box yMin]
@@ -201,7 +200,34 @@ if {$keepout ne "NULL"} {
     }
     incr cut
   }
-  puts "Cut $cut rows across the keep-out"
+  return $cut
+}
+
+# the monitor's keep-out
+set keepout [odb::dbStringProperty_find $block keepout]
+if {$keepout ne "NULL"} {
+  puts "Cut [cut_rows {*}[$keepout getValue]] rows across the keep-out"
+}
+
+# Keep cells off a band along each engine memory's pin edge, which faces
+# the partitions: west of an R0 memory, east of an MY one. The band spans
+# the halo too, so that no short row is left between stacked memories
+# without a strap to feed its rails.
+if {$level eq "ldpc_engine"} {
+  set clearance [um_block [setting pin_edge_clearance]]
+  set reach [um_block [setting macro_halo]]
+  set cut 0
+  foreach inst [concat $buffers $decisions] {
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    if {[$inst getOrient] eq "MY"} {
+      incr cut [cut_rows [$box xMax] $y0 [expr {[$box xMax] + $clearance}] $y1]
+    } else {
+      incr cut [cut_rows [expr {[$box xMin] - $clearance}] $y0 [$box xMin] $y1]
+    }
+  }
+  puts "Cut $cut rows along the memories' pin edges"
 }
 
 # cut the rows around the macros and add taps

@@ -1,0 +1,58 @@
+# Flow settings of the engine, loaded with the partition's by flow/settings.tcl
+namespace eval ldpc_engine {
+  # floorplan. The west column holds the input memories and llr_ingress:
+  # at 70 um the detailed route left 17,243 of its 26,295 markers (run e21)
+  # in the 25 um beside the memories' pin edges.
+  variable west_column 84.0
+  variable east_column 60.0
+  variable south_strip 35.0
+  variable north_margin 10.0
+  variable channel 12.0
+  variable keepout_channel 33.0
+  variable keepout_size 25.0
+  variable keepout_height 130.0
+  variable keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+  variable bus_depth 50.0
+  variable width_step 1.728
+  variable height_step 8.64
+  variable core_margin 0.54
+
+  # macros. A band along each memory's pin edge is kept free of cells, so
+  # that the router reaches the pins (run e21, as above).
+  variable macro_orientations {R0 MY}
+  variable macro_halo 1.08
+  variable pin_edge_clearance 3.24
+
+  # pins
+  variable link_layers {M4 M6}
+  variable service_layers {M5 M7}
+  variable pin_pitch 0.384
+
+  # power grid
+  variable grid_layers {M7 M8 M9}
+  variable bump_pitch 50.0
+  variable bump_size 16.0
+
+  # routing
+  variable min_routing_layer M2
+  variable max_routing_layer M7
+
+  # scan
+  variable max_chain_flops 1000
+  variable chain_balance 0.05
+  variable tree_min_fanout 256
+  variable tree_leaf_fanout 24
+  variable tree_branch_fanout 16
+
+  # placement
+  variable place_density 0.55
+  variable timing_driven 0
+  variable routability_driven 0
+  variable port_registers {}
+  variable repair_timing 1
+  variable held_ports {test_mode 0}
+
+  # Repair buffers on wires across a partition land on it, up to 82 um
+  # from the nearest channel (um).
+  variable max_displacement {100 120}
+}
