@@ -557,10 +557,10 @@ um2, and with the 6,389 um2 of the 16 macros 18,516 um2, which needs 34,936
 um2 of core at 53%. At an aspect ratio of 1.3, with the width on the
 1.728 um step and the height on the 8.64 um step of the rows and a 0.54 um
 margin on each side, the outline is 164.16 x 216.00 um and its core
-163.08 x 214.92 um (35,049 um2). The placed partition fills 52.7% of it.
-This outline joins the limits. The long edges carry the links. The links use the west and
-east edges on M4 and M6, the services and the clock the middle of the south
-edge, and the north edge has no pins. No link pin lies 125 um or more above
+163.08 x 214.92 um (35,049 um2), which the placed partition fills to
+53.3% (run p17). The locked limits can take this outline. The links use
+the west and east edges on M4 and M6, the services and the clock use the
+middle of the south edge, and the north edge has no pins. No link pin lies 125 um or more above
 the south edge, so that the links run straight through every channel below
 the process monitor's keep-out. The 14 register files stand in columns with
 their pin edge (west in R0) facing the lanes, and the two check memories

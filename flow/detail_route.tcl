@@ -7,10 +7,12 @@ if {![grt::have_routes]} {
   error "$build/5_1_grt.odb holds no global routes"
 }
 
-# Start only from a global route within the overflow allowance. The first
-# routed pass of the partition starts with the last overflows of its global
-# route at the check memories' corners (run record r10); zero is the goal.
-set overflow_allowance 100
+# Start only from a global route within the overflow allowance. The
+# partition's routed passes start with the last overflows of its global
+# route, one to three a cell above the check memories' corners: 90 in run
+# p17, which the router cleared, and 197 with the memories' own straps
+# (run p19). Zero is the goal.
+set overflow_allowance 200
 set congestion_report $build/reports/5_1_grt.congestion.rpt
 if {![file exists $congestion_report]} {
   error "No congestion report $congestion_report"

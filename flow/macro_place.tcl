@@ -25,6 +25,14 @@ proc place_at {inst x y orientation {steps ""}} {
     [block_um [lindex [$inst getLocation] 0]] [block_um [lindex [$inst getLocation] 1]] $orientation]
 }
 
+# The lowest y on the placement step for a memory stacked above another,
+# with both halos between them. Rounded down, the step had left 0.72 um
+# between the input memories and 0.48 um between the decision memories.
+proc above_halo {inst halo} {
+  set top [expr {[block_um [[$inst getBBox] yMax]] + 2 * $halo}]
+  return [expr {ceil($top / $::y_step - 1e-6) * $::y_step}]
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -153,22 +161,18 @@ if {$level eq "ldpc_part"} {
 
   # input buffer memories in the west column, pin edges facing the partitions
   set buffers [instances_of fakeram7_64x256]
-  set buffer_height [block_um [[[lindex $buffers 0] getMaster] getHeight]]
   set y [expr {$south + 2 * $halo}]
   foreach inst $buffers {
     place_at $inst [expr {2 * $halo}] $y MY
-    set y [expr {$y + $buffer_height + 2 * $halo}]
+    set y [above_halo $inst $halo]
   }
 
   # decision memories in the east column, pin edges facing the partitions
   set decisions [instances_of fakeram7_64x28]
-  set decision_master [[lindex $decisions 0] getMaster]
-  set decision_width [block_um [$decision_master getWidth]]
-  set decision_height [block_um [$decision_master getHeight]]
   set y [expr {$south + 2 * $halo}]
   foreach inst $decisions {
     place_at $inst [expr {$die_width - [setting east_column] + 2 * $halo + 1.0}] $y R0
-    set y [expr {$y + $decision_height + 2 * $halo}]
+    set y [above_halo $inst $halo]
   }
 }
 

@@ -73,3 +73,10 @@ x18,2026-12-21,a9616a1+,ldpc_engine,cts_probe,,,,,,,,diagnostic sessions on the 
 f00,2026-12-21,55c51c6+,flat,flat_timing,,,,,,,,first two flat timing runs on the finished layouts: one stopped on an output pin on no net (invalid command NULL) and one refused 3901 such pins of the tree builder's dummy loads as unannotated; the script now counts them as unloaded; see r11
 s00,2026-12-21,55c51c6+,ldpc_engine,signoff_early,,,,,,,,signoff --early on the engine's synthesized netlist after the reset input delay change: lock exceptions constrained sdc pass
 s03,2026-12-21,55c51c6+,ldpc_engine,signoff_equiv,,,,,,,,equivalence trials holding the lockup latches' clock pins: three instance patterns matched nothing and the cell pattern made 129 latches differ; not kept; structure passed with the AHB inputs listed; see r11
+x19,2026-12-21,3115d16+,ldpc_part,grid_probe,,,,,,,,IR probe of grid variants on the p17f database at the sign-off's instance powers: 1.70% as built; core M5 at 2.7 um 0.75%; memory straps 0.312 um at 2.7 um with core M5 at 2.7 um 0.47%; memory straps with the core grid as built 0.91% (memory clock branch buffers 6.4 mV) and 0.47% without those buffers' current; see r12
+x21,2026-12-21,3115d16+,ldpc_part,hold_probe,-0.1463,-4.70,0.0100,,,,,hold repair on p17g allowed to cost setup: hold at FF -29.2 to +10.0 ps with 21 buffers but setup -79.5 to -146.3 ps; not kept
+x22,2026-12-21,3115d16+,ldpc_part,cts_probe,,,,,,,,clock pin slew on p17c at SS with placement parasitics: 42 of 13378 pins over 50 ps and 40 over 60 ps; up to 97 ps at link port registers (west_out_data)
+p18,2026-12-21,3115d16+,ldpc_part,global_route,-0.0795,-1.58,-0.0951,712,,13427,101820,core M5 straps at 2.7 um with memory straps: 712 overflows against 90 (p17g) and hold at FF -92.8 ps behind long leaf-feeding clock wires; stopped after global route; see r12
+x20,2026-12-21,6432556,ldpc_engine,detail_route,,,,11 (global route),30967 after the second pass,4690,44088,engine trial with the views of p17f: 84 um west column and 3.24 um bands at the memories' pin edges; global route 11 overflows against 66 (e20) with WNS -110.4 ps; detailed route capped at two passes: 42848 then 30967 violations against 42120 and 30316 in e21; 14535 of 26537 markers still at x 25 to 50 um (e21 17243) in llr_ingress logic packed to 85 to 96% beside the memories; see r12
+x24,2026-12-21,6432556,ldpc_engine,equiv_trial,,,,,,,,sign-off equivalence on e22 with the lockup latches' D held at 0 in a temporary configuration: 61 of the 64 entry latches proved but the 128 latches between partitions 1 to 3 then differed (131 in all against 64); not kept
+x25,2026-12-21,6432556+,ldpc_engine,floorplan_check,,,,,,,,floorplan check with the new segment-end rule: fails on e18's placement (3 top segments end on clk_fabric flops: u_reset_sync/u_core_fabric/q and two u_ahb_regs flops) and passes on trial x20's; both fail the memories' halo spacing (0.72 and 0.48 um between stacked memories against 2.16 um)

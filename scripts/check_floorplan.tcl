@@ -121,8 +121,13 @@ puts "Routing layers"
 set property [odb::dbStringProperty_find $block max_routing_layer]
 set recorded [expr {$property eq "NULL" ? "none" : [$property getValue]}]
 verdict "max routing layer in database" [expr {$recorded eq [target max_routing_layer]}] $recorded
+# Signal pins stay within the routing layers; the supply pins stand where
+# the level above connects (M6 straps of a partition, M9 under the bumps).
 set highest ""
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
@@ -132,7 +137,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict "highest pin layer" [expr {[layer_number $highest] <= [layer_number [target max_routing_layer]]}] $highest
+verdict "highest signal pin layer" [expr {[layer_number $highest] <= [layer_number [target max_routing_layer]]}] $highest
 
 # macros
 puts "Macros"
@@ -403,20 +408,58 @@ proc next_scan_flop {net} {
   return ""
 }
 
+# The cell a flop's clock comes from, through buffers, inverters and clock
+# gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "port"
+    }
+    if {![regexp {^(BUF|INV|ICG|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set lengths {}
+set bad_ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
+  set last ""
   while {$net ne "NULL"} {
     set flop [next_scan_flop $net]
     if {$flop eq ""} {
       break
     }
     incr length
+    set last $flop
     set net [[$flop findITerm QN] getNet]
   }
   lappend lengths $length
+  # A segment ends on no synchronizer stage, and in the engine on a flop
+  # of the core clock, which clocks the lockup latch behind it.
+  if {$last ne ""} {
+    set source [clock_source $last]
+    if {[string match -nocase *sync* [$last getName]] ||
+        ($level eq "ldpc_engine" && $source ne "u_test_clock_unit/u_core_mux/u_mux")} {
+      lappend bad_ends "[$last getName] ($source)"
+    }
+  }
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -426,6 +469,8 @@ verdict "every chain stitched" [expr {$shortest > 0}] "[llength [lsearch -all $l
 verdict "balance" [expr {$longest > 0 && ($longest - $shortest) <= $chain_balance * $longest}] \
   [format "%.1f%% (at most %.0f%%)" [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100}] \
     [expr {100 * $chain_balance}]]
+verdict "segment ends" [expr {[llength $bad_ends] == 0}] \
+  "[llength $bad_ends] on a synchronizer or off the core clock[expr {[llength $bad_ends] ? ": [join [lrange $bad_ends 0 2] {, }]" : ""}]"
 
 # A whole chain runs through the top's segment and four partition segments
 set part_chains [file join [file dirname [file dirname $chain_file]] .. ldpc_part scan chains.txt]

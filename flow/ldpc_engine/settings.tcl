@@ -47,7 +47,7 @@ namespace eval ldpc_engine {
   # placement
   variable place_density 0.55
   variable timing_driven 0
-  variable routability_driven 0
+  variable routability_driven 1
   variable port_registers {}
   variable repair_timing 1
   variable held_ports {test_mode 0}
