@@ -65,26 +65,9 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan data is sampled only in shift, which times it against the test
-# clock; in func every scan flop's enable is low and scan_in holds still.
-# Sign-off counts its budget from the clock edge, as the resets' is:
-# counted from a register's clock arrival, the bound between the clocks
-# lost the tree latency, and the scan_in paths into clk_fabric scan inputs
-# kept 19 ps of the 888.9 ps (flat timing run f01, sign-off run s02).
-# Counted from the edge, the hold check against a register's late clock
-# would ask scan_in to hold for the whole tree latency; with scan_en held
-# low by the case analysis above no scan_in value is captured in func, and
-# shift times scan_in hold. The flow keeps the budget from the registers'
-# mean clock arrival, so that it repairs hold on the scan inputs as shift
-# needs.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay -clock clk_core -max 355 [get_ports scan_in*]
-  set_input_delay -clock clk_core -min 0 [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
-} else {
-  set_input_delay {*}$core_outside -max 355 [get_ports scan_in*]
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-}
+# time the scan inputs on the south edge
+set_input_delay {*}$core_outside -max 355 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 
 # scan_out leaves from registers on the falling edge of the core clock, so it
 # gets a quarter cycle outside instead of the streams' half.

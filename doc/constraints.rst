@@ -281,10 +281,6 @@ Exceptions
      - asynchronous resets, each taken by a two-flop synchronizer in both domains
      - crossing scheme ``reset`` and the bench runs that reset each domain alone
    * - func
-     - ``scan_in`` input delay counted from the ``clk_core`` edge and ``set_false_path -hold`` from ``scan_in``, in sign-off only
-     - Scan data is captured only in shift. In func every scan flop's enable is held low and ``scan_in`` holds still. Counted from a register's clock arrival, the budget lost the tree latency under the bound between the clocks (19 ps of 888.9 ps were left on the paths into ``clk_fabric`` scan inputs), and counted from the edge the hold check would ask for the whole latency. The flow keeps the budget from the registers' mean clock arrival, so that it repairs hold on the scan inputs.
-     - shift timing of ``scan_in`` at SS and FF, and the scan shift simulation
-   * - func
      - ``set_max_delay -ignore_clock_latency`` 888.9 ps and ``set_false_path -hold`` between ``clk_core`` and ``clk_fabric``, both ways
      - The register handshake crosses through two-flop synchronizers, and its address, data and read data are held while the synchronized request or acknowledge is seen. The bound keeps a held word settled before its control arrives. It is written between the clocks, so that it also covers scan paths that join the two domains in one chain, which func never uses.
      - crossing schemes ``synchroniser`` and ``qualified``, and the bench runs with a reset during an AHB wait state

@@ -73,7 +73,7 @@ that covers the row and its result so far.
      - Every macro input has 50 ps of hold at every corner, about five buffers for each of 1,620 inputs.
      - moderate
      - The plan's late macro clock branch is withdrawn by row 15. Hold buffers stay a line of their own in the cell estimate.
-     - Partition clock tree run p17: 5,133 hold buffers after the tree. The engine has no clock tree yet.
+     - Partition run p19: 5,147 hold buffers after the tree and 5,760 after the global route's repair (101,583 cells); engine tree run e19: 731 hold buffers.
    * - 12
      - Shift IR was limited only as a sum of two levels, so each level could use 3%.
      - moderate
@@ -93,7 +93,7 @@ that covers the row and its result so far.
      - A macro clocked 50 ps after the registers that drive it needs its inputs stable until 100 ps, so the plan's late branch doubles the hold fix.
      - moderate
      - Clock the macros about 50 ps before their driving registers, and budget macro-input setup for the shorter cycle (about 839 ps).
-     - Partition clock tree run p17: memories clocked 29 to 68 ps ahead of the registers that drive them at SS (mean 43 ps), 5,133 hold buffers. Macro-input setup and hold at the tree are met after repair. Setup WNS over all paths is -1.2 ps, and hold of -18 ps at SS and -21 ps at FF is left on three reset and link paths.
+     - Partition clock tree run p17: memories clocked 29 to 68 ps ahead of the registers that drive them at SS (mean 43 ps), 5,133 hold buffers. Macro-input setup and hold at the tree are met after repair. Setup WNS over all paths is -1.2 ps, and hold of -18 ps at SS and -21 ps at FF is left on three reset and link paths. On the finished partition of run p19 (``make part-clock-report``, extracted wires) the memories are 30 to 86 ps ahead at SS (mean 55 ps) and 10 to 54 ps at FF.
    * - 16
      - With a 1.25 ns step phase 4 coincides with the next phase 0, and at SS phase 3 is 0.5 ns before it; at FF the steps are 0.73 ns. The tester supply needs 1 ns between edges, which no hold or IR check measures.
      - serious

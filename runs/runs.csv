@@ -80,3 +80,4 @@ p18,2026-12-21,3115d16+,ldpc_part,global_route,-0.0795,-1.58,-0.0951,712,,13427,
 x20,2026-12-21,6432556,ldpc_engine,detail_route,,,,11 (global route),30967 after the second pass,4690,44088,engine trial with the views of p17f: 84 um west column and 3.24 um bands at the memories' pin edges; global route 11 overflows against 66 (e20) with WNS -110.4 ps; detailed route capped at two passes: 42848 then 30967 violations against 42120 and 30316 in e21; 14535 of 26537 markers still at x 25 to 50 um (e21 17243) in llr_ingress logic packed to 85 to 96% beside the memories; see r12
 x24,2026-12-21,6432556,ldpc_engine,equiv_trial,,,,,,,,sign-off equivalence on e22 with the lockup latches' D held at 0 in a temporary configuration: 61 of the 64 entry latches proved but the 128 latches between partitions 1 to 3 then differed (131 in all against 64); not kept
 x25,2026-12-21,6432556+,ldpc_engine,floorplan_check,,,,,,,,floorplan check with the new segment-end rule: fails on e18's placement (3 top segments end on clk_fabric flops: u_reset_sync/u_core_fabric/q and two u_ahb_regs flops) and passes on trial x20's; both fail the memories' halo spacing (0.72 and 0.48 um between stacked memories against 2.16 um)
+x23,2026-12-21,4d85705,ldpc_engine,global_route,-0.1670,-6.98,-0.0060,11,,4989,45644,trial x20 placed routability-driven: llr_ingress at most 63% of a bin beside its memories against 96%; placement WNS -179.2 ps against -89.2 ps; tree mean 994 ps at SS; detailed route not run; see r12
