@@ -12,8 +12,8 @@ position every 116 cycles, about 13.7 Gb/s of coded data.
 `ldpc_engine` after its first routed pass (run e21): the four partitions,
 the input memories and `llr_ingress` in the west column, `decision_egress`
 (red) in the east column, and the test clock unit, window control and
-lockup latches in the south strip. The partition after global placement
-(run p17) is in `runs/ldpc_part_place_p17.png`.
+lockup latches in the south strip. The finished partition of run p19, cells
+coloured by unit, is in `runs/ldpc_part_route_p19.png`.
 
 **The design is not signed off.** Both levels have a routed database and
 a GDS. The partition was taken again from its power grid this pass (run
