@@ -32,18 +32,21 @@ puts "FIGURE cts partition_insertion_ps SS $insertion(SS) FF $insertion(FF)"
 # are taken out before the tree is built: every buffer on a clock net from
 # the clock ports, through the clock multiplexers and gates, to the
 # registers.
-proc bypass_buffer {inst} {
-  set block [ord::get_db_block]
-  set input [[$inst findITerm A] getNet]
+# Move every pin of a net but the driver's onto another net, and remove
+# the driver and its net
+proc fold_driver {inst target} {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
       $iterm disconnect
-      $iterm connect $input
+      $iterm connect $target
     }
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+proc bypass_buffer {inst} {
+  fold_driver $inst [[$inst findITerm A] getNet]
 }
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -116,16 +119,7 @@ foreach inst [$block getInsts] {
   if {$original eq "NULL"} {
     continue
   }
-  set output [[$inst findITerm Y] getNet]
-  set target [[$original findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $target
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  fold_driver $inst [[$original findITerm Y] getNet]
   incr merged
 }
 puts "FIGURE cts multiplexer_copies_merged $merged"

@@ -76,7 +76,9 @@ global route's last overflows stand (one to three a cell), and the
 detailed route cleared them as it had cleared p17's 90. The detailed
 route's allowance went from 100 to 200 overflows for this.
 
-Sign-off on the finished partition (``make signoff-part``):
+Sign-off on the finished partition (``make signoff-part``): 23 items
+pass, and gatesim, slack, clocks, electrical and record fail. Record
+fails because ``runs/signoff.csv`` has no row for the partition yet.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +98,9 @@ Sign-off on the finished partition (``make signoff-part``):
    * - pins over 320 ps at SS
      - 207
      - 82
+   * - port-register skew at SS, clock slew at TT
+     - not recorded, 102 ps on 32 pins
+     - 71.0 ps on 42 registers, 62.2 ps on one pin
    * - register skew at SS, FF (own clock report)
      - 97.4 ps, 88.0 ps
      - 116.1 ps, 81.9 ps
@@ -141,14 +146,16 @@ bands moved the crowd, the wider column did not spread it.
 Trial x23 placed the engine routability-driven. The crowd spreads to at
 most 63% across the column, and the global route keeps 11 overflows, but
 the placement's ideal-clock WNS falls from -89 to -179 ps and the global
-route's from -110 to -167 ps. Its detailed route has not run: the
-partition's needed the memory at the time.
+route's from -110 to -167 ps. Its detailed route, capped at two passes,
+leaves 16,491 then 6,140 violations (42,848 and 30,967 in x20), 3,548 of
+them still at x 25 to 50 um, y 50 to 100 um.
 
 .. code-block:: text
 
    x23  FIGURE place wns_ps -179.2 tns_ps -12211.4
    x23  FIGURE cts wns_ps -72.1 hold_FF_ps -27.8, engine mean 994 ps at SS
    x23  FIGURE grt overflow 11     wns_ps -167.0 hold_FF_ps -6.0
+   x23  detailed route passes 1, 2: 16491, 6140 violations
 
 The merged copies of the clock multiplexers lengthen the engine's tree:
 its registers' mean clock arrival at SS is 994 to 1,031 ps against 898 ps

@@ -80,6 +80,6 @@ p18,2026-12-21,3115d16+,ldpc_part,global_route,-0.0795,-1.58,-0.0951,712,,13427,
 x20,2026-12-21,6432556,ldpc_engine,detail_route,,,,11 (global route),30967 after the second pass,4690,44088,engine trial with the views of p17f: 84 um west column and 3.24 um bands at the memories' pin edges; global route 11 overflows against 66 (e20) with WNS -110.4 ps; detailed route capped at two passes: 42848 then 30967 violations against 42120 and 30316 in e21; 14535 of 26537 markers still at x 25 to 50 um (e21 17243) in llr_ingress logic packed to 85 to 96% beside the memories; see r12
 x24,2026-12-21,6432556,ldpc_engine,equiv_trial,,,,,,,,sign-off equivalence on e22 with the lockup latches' D held at 0 in a temporary configuration: 61 of the 64 entry latches proved but the 128 latches between partitions 1 to 3 then differed (131 in all against 64); not kept
 x25,2026-12-21,6432556+,ldpc_engine,floorplan_check,,,,,,,,floorplan check with the new segment-end rule: fails on e18's placement (3 top segments end on clk_fabric flops: u_reset_sync/u_core_fabric/q and two u_ahb_regs flops) and passes on trial x20's; both fail the memories' halo spacing (0.72 and 0.48 um between stacked memories against 2.16 um)
-x23,2026-12-21,4d85705,ldpc_engine,global_route,-0.1670,-6.98,-0.0060,11,,4989,45644,trial x20 placed routability-driven: llr_ingress at most 63% of a bin beside its memories against 96%; placement WNS -179.2 ps against -89.2 ps; tree mean 994 ps at SS; detailed route not run; see r12
+x23,2026-12-21,4d85705,ldpc_engine,detail_route,-0.1670,-6.98,-0.0060,11 (global route),6140 after the second pass,4989,45644,trial x20 placed routability-driven: llr_ingress at most 63% of a bin beside its memories against 96%; placement WNS -179.2 ps against -89.2 ps; tree mean 994 ps at SS; global route WNS -167.0 ps; detailed route capped at two passes 16491 then 6140 violations (x20 42848 and 30967); see r12
 p19,2026-12-21,4d85705,ldpc_part,final,-0.1276,-9.19,-0.0079,197,0 (router),13401,101583,memory straps with the core grid as built; global route 197 overflows; detailed route 0 violations after 12 passes (74 min 36 GB); sign-off IR 0.474% VDD 0.393% VSS passes; setup -127.6 ps 633 endpoints; hold -2.2 ps TT -7.9 ps FF; 82 slew pins at SS; gatesim fails 22 of 22 from seed 2 on synth and final netlists; see r12
 p19i,2026-12-21,4d85705,ldpc_part,shift_ir,,,,,,,,shift IR of partition p19 fed at the crossings of the engine's final M7 straps (e22): 0.162% VDD and 0.172% VSS against 0.75%; shift simulation 0 mismatches

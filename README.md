@@ -26,8 +26,8 @@ simulation of the synthesized netlist from a random power-up state. The
 engine's routed database is still that of its first pass (runs e19 to e22,
 run record r11), built on the partition's earlier views; a trial of its
 next floorplan (wider west column, routability-driven placement, scan
-segments that end on core-clock flops) cut the first detailed-route pass
-from 42,120 to 16,491 violations (trial x23). The figures below come from
+segments that end on core-clock flops) leaves 6,140 violations after two
+detailed-route passes against 30,316 (trial x23). The figures below come from
 commit `4d85705` (partition, run p19) and from the runs a row names.
 
 ## Targets and results
@@ -51,7 +51,7 @@ commit `4d85705` (partition, run p19) and from the runs a row names.
 | Partition clock tree | memories about 50 ps ahead of their registers | 30.0 to 85.8 ps ahead at SS (mean 55.0 ps); register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires; 5,760 hold buffers | run p19, `make part-clock-report` |
 | Partition routing | M1 to M6, no violation | 197 overflows at global route, above the check memories' corners; no violation after 12 detailed-route passes (74 minutes, 36 GB); sign-off LVS passes | run p19 |
 | Engine clock tree | balanced against the partitions' insertion delay from their views | partitions' registers -9 to +22 ps from the engine's mean at SS, +44 to +80 ps at FF; engine mean latency 898 ps at SS; memories 43 to 51 ps ahead of their registers | run e19 |
-| Engine routing | M1 to M7, no violation | 66 overflows at global route; 23,289 violations after a detailed route capped at four passes; the next floorplan's trial leaves 11 overflows and 16,491 violations after the first pass against 42,120 | runs e20, e21, trial x23 |
+| Engine routing | M1 to M7, no violation | 66 overflows at global route; 23,289 violations after a detailed route capped at four passes; the next floorplan's trial leaves 11 overflows and 6,140 violations after two passes against 30,316 | runs e20, e21, trial x23 |
 | Engine sign-off | SIGNOFF PASS | fails: func setup -0.898 ns at SS (939 of 10,602 endpoints), func hold -0.107 ns, shift hold -0.474 ns at SS, transition (173 pins) and one capacitance, clocks (port-register skew 156 ps, lockup-latch clock slew 178 ps), equivalence and RTL match (64 lockup latches), crossings (scan segments ending on `clk_fabric` flops); passes placement, power, grid, IR, macros, parasitics, corners, constrained, size, structure; routing, sdc and exceptions did not report; DRC and LVS not run | sign-off runs s01, s02 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.162% (VDD) and 0.172% (VSS) on its finished database fed at the routed engine's straps; engine 0.86% on a placed database (estimates, typical-only memory models) | `scripts/shift_ir.sh`, runs p19i and e16 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | on the finished layouts: func SS setup -871.3 ps (scan_in into AHB scan inputs under the bound between the clocks), -307.9 ps on `llr_ingress` into `u_part0`'s link, hold -131.0 ps; shift setup -2.6 ns at SS from `scan_en`, hold -2.6 ns; capture setup passes, hold -474 ps at SS | `scripts/flat_timing.sh`, run f01 (engine e22, partition p17f) |
@@ -69,7 +69,8 @@ RTL's areas; constraints in func, shift and capture at both levels
 flows through global placement within the stage's timing goal, with the
 partition's floorplan check; the partition's clock tree, routing, GDS,
 hand-off files and views, with sign-off's placement, grid, macros, power,
-IR, DRC, LVS, equivalence, RTL match, crossings and structure passing; the
+IR, routing, DRC, LVS, equivalence, RTL match, crossings, structure, sdc,
+constrained and exceptions passing; the
 four-state reset check; the test clock's delay line and its spacing
 check; mutants above both bars; clean written netlists (no port-named
 internal nets and no instance named after a net).
@@ -78,8 +79,10 @@ Open, each listed in `signoff/pending`:
 
 - The partition (run p19) misses setup by 128 ps on the link paths from a
   `west_in_data` pin into a `west_out_data` port register, hold by up to
-  8 ps at FF on 13 scan inputs, the transition limit on 82 pins at SS and
-  one capacitance. Its gate-level simulation fails from the second random
+  8 ps at FF on 13 scan inputs, the transition limit on 82 pins at SS,
+  one capacitance, and the port-register skew limit (71 ps against 44 ps
+  at SS on 42 link port registers). Sign-off's record item has no row
+  for the partition in `runs/signoff.csv` yet. Its gate-level simulation fails from the second random
   power-up seed on both netlists, which points to a register that starts
   unknown and that the bench's outcome depends on; the RTL is frozen, and
   this failing run is the reason for its next change.
