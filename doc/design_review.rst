@@ -133,7 +133,7 @@ that covers the row and its result so far.
      - The plan's 45 um west column leaves ``llr_ingress`` a 10 um strip beside the pin edges of its two 64x256 macros, and the 25 um east column stretches the egress (about 2,200 um2 with its 64-lane rotator) into paths 230 um long.
      - serious
      - The west column is 84 um and the east column 60 um, which makes the engine about 857 x 268 um, and each engine memory keeps a 3.24 um band free of cells along its pin edge. The column was 70 um until the engine's first detailed route left 17,243 of its 26,295 markers beside the input memories' pins (run e21).
-     - Engine placement runs e04 to e14 (run record r06): every cell legal, WNS -20.7 ps at SS at global placement. Engine trial x20 with the 84 um column (run record r12): every cell legal at placement, 11 overflows at global route against 66 in run e20.
+     - Engine placement runs e04 to e14 (run record r06): every cell legal, WNS -20.7 ps at SS at global placement. Engine trials with the 84 um column (run record r12): every cell legal at placement and 11 overflows at global route against 66 in run e20 (x20); placed routability-driven, 6,140 detailed-route violations after two passes against 30,316 in run e21 (x23). The engine has not been rebuilt on this floorplan.
    * - 24
      - ``window_ctrl``'s flush and the core reset reach the egress across the whole engine and then fan out to its synchronous resets: -797 ps at placement.
      - serious
