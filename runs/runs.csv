@@ -83,3 +83,5 @@ x25,2026-12-21,6432556+,ldpc_engine,floorplan_check,,,,,,,,floorplan check with 
 x23,2026-12-21,4d85705,ldpc_engine,detail_route,-0.1670,-6.98,-0.0060,11 (global route),6140 after the second pass,4989,45644,trial x20 placed routability-driven: llr_ingress at most 63% of a bin beside its memories against 96%; placement WNS -179.2 ps against -89.2 ps; tree mean 994 ps at SS; global route WNS -167.0 ps; detailed route capped at two passes 16491 then 6140 violations (x20 42848 and 30967); see r12
 p19,2026-12-21,4d85705,ldpc_part,final,-0.1276,-9.19,-0.0079,197,0 (router),13401,101583,memory straps with the core grid as built; global route 197 overflows; detailed route 0 violations after 12 passes (74 min 36 GB); sign-off IR 0.474% VDD 0.393% VSS passes; setup -127.6 ps 633 endpoints; hold -2.2 ps TT -7.9 ps FF; 82 slew pins at SS; gatesim fails 22 of 22 from seed 2 on synth and final netlists; see r12
 p19i,2026-12-21,4d85705,ldpc_part,shift_ir,,,,,,,,shift IR of partition p19 fed at the crossings of the engine's final M7 straps (e22): 0.162% VDD and 0.172% VSS against 0.75%; shift simulation 0 mismatches
+x26,2026-12-21,4d85705+,ldpc_engine,early_signoff,,,,,,,,three early sign-off runs of the engine's synthesized netlist with scan_in taken as asynchronous in func (edge arrival at 355 ps then 0 ps, one-cycle bound, hold cut, budget removed from the configuration): constrained refused 64 clocked ports with hold cut and sdc wanted a budget; SDC put back, the run with it passes sdc constrained and exceptions
+x27,2026-12-21,1d22e33+,ldpc_engine,cts,-0.0721,-3.41,-0.0278,,,4873,44948,engine tree stage with the driver-folding helper on trial x23's placement: the same figures as x23's tree
