@@ -595,7 +595,10 @@ Power
 -----
 
 The supply is one VDD and one VSS. A partition routes signals on M1 to M6
-and has its power pins on M6 straps. The engine routes signals on M1 to M7
+and has its power pins on M6 straps. Its rows are fed from 0.12 um M5
+straps at 5.4 um, and each memory from M5 straps of its own, 0.312 um wide
+at 2.7 um, because a register file draws about 7 mW at the workload's
+activity. The engine routes signals on M1 to M7
 and has an M7, M8 and M9 grid fed from bumps at a 50 um pitch for each rail.
 Static IR is at most 3% for each rail at 1.25 times the functional
 workload's power. Drop scales with current, so that is 2.4% at the
