@@ -21,8 +21,9 @@ p19, run record r12): each memory now has M5 straps of its own, and its
 functional IR passes (0.47% against 0.6%). Its detailed route ends with no
 violation, and its sign-off run fails setup by 128 ps on link paths
 through the port registers, hold by 8 ps at FF on 13 endpoints, the
-transition limit on 82 pins at SS, one capacitance, and the gate-level
-simulation of the synthesized netlist from a random power-up state. The
+transition limit on 82 pins at SS, one capacitance, the port-register
+skew limit, the gate-level simulation from a random power-up state (on
+the synthesized netlist too), and its record item, which has no row yet. The
 engine's routed database is still that of its first pass (runs e19 to e22,
 run record r11), built on the partition's earlier views; a trial of its
 next floorplan (wider west column, routability-driven placement, scan
