@@ -12,13 +12,7 @@ set_cell_choices
 # and take the memories off the clock, so that the tree balances the
 # registers alone. The tree builder otherwise gives them a macro tree of
 # their own, which is not balanced against the registers.
-set memory_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memory_masters [[$inst getMaster] getName]
-  }
-}
-lassign [collect_macro_clocks [lsort -unique $memory_masters]] macro_pins macro_drivers
+lassign [collect_macro_clocks $macro_masters($level)] macro_pins macro_drivers
 detach_macro_clocks $macro_pins
 puts "FIGURE cts macros [dict size $macro_pins]"
 
