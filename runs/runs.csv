@@ -85,3 +85,6 @@ p19,2026-12-21,4d85705,ldpc_part,final,-0.1276,-9.19,-0.0079,197,0 (router),1340
 p19i,2026-12-21,4d85705,ldpc_part,shift_ir,,,,,,,,shift IR of partition p19 fed at the crossings of the engine's final M7 straps (e22): 0.162% VDD and 0.172% VSS against 0.75%; shift simulation 0 mismatches
 x26,2026-12-21,4d85705+,ldpc_engine,early_signoff,,,,,,,,three early sign-off runs of the engine's synthesized netlist with scan_in taken as asynchronous in func (edge arrival at 355 ps then 0 ps, one-cycle bound, hold cut, budget removed from the configuration): constrained refused 64 clocked ports with hold cut and sdc wanted a budget; SDC put back, the run with it passes sdc constrained and exceptions
 x27,2026-12-21,1d22e33+,ldpc_engine,cts,-0.0721,-3.41,-0.0278,,,4873,44948,engine tree stage with the driver-folding helper on trial x23's placement: the same figures as x23's tree
+x28,2026-12-21,6432556+,ldpc_engine,global_place,,,,,,,,first placement of trial x20: the power check refused it (PSM-0069) since the pin-edge bands left short rows between the stacked decision memories with no strap for their rails; the bands now span the halo as well
+c05,2026-12-21,4d85705,both,ci,,,,,,,,clean-clone make test at 4 threads failed at early-engine: sign-off's constrained item refused scan_in taken as asynchronous in func (64 ports with hold cut); see x26
+c06,2026-12-21,687abf9,both,ci,,,,,,,,clean-clone make test at 6 threads passed in 42 minutes
