@@ -613,6 +613,9 @@ module ldpc_engine_tb;
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     fabric_cycles(12);
+    // Both resets have now acted through their synchronizers: from here on
+    // the design's assertions judge a defined state.
+    $asserton;
     monitor_armed = 1'b1;
     @(negedge fabric_tick);
     rst_fabric_n = 1'b1;
@@ -1067,6 +1070,10 @@ module ldpc_engine_tb;
   end
 
   initial begin
+    // The design's assertions read registers that start at random at power-up
+    // and are cleared only by the reset that power_on applies: judge nothing
+    // before it has acted.
+    $assertoff;
     $timeformat(-9, 1, " ns", 9);
     test = "workload";
     void'($value$plusargs("test=%s", test));
