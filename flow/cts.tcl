@@ -52,6 +52,13 @@ report_corners cts_tree
 puts "FIGURE cts slow_leaf_buffers [buffer_slow_clock_pins 50.0 clkbuf_slow_ clknet_slow_]"
 estimate_parasitics -placement
 
+# Clock gates whose port registers arrive far from the mean of all port
+# registers are fed from another tree net (flow/macro_clock.tcl). The goal
+# leaves room within sign-off's 5% of the period (44.4 ps) for the
+# registers' spread behind each gate.
+puts "FIGURE cts port_gate_taps [tap_port_clock_gates $tree_nets 12.0]"
+estimate_parasitics -placement
+
 # repair setup, then hold at both corners
 repair_timing -setup -repair_tns 100
 with_hold_cells {
@@ -67,6 +74,7 @@ estimate_parasitics -placement
 
 report_corners cts
 report_macro_offsets cts $macro_pins $macro_drivers
+report_port_clock_spread cts [port_register_clock_pins]
 report_hold_cells cts
 report_area cts
 save_stage 4_1_cts

@@ -228,8 +228,14 @@ proc report_macro_offsets {tag macro_pins macro_drivers} {
 # Registers whose clock pin sees more than the goal (ps) at the first
 # corner get a clock buffer of their own at the middle of the slow pins of
 # their leaf net, in runs of at most a dozen along the group's longer side.
-# Returns the number of buffers.
+# Where the leaf net's driver is a buffer, the new one is its twin, fed from
+# the same net, so that the moved registers keep their level of the tree: a
+# buffer added behind the leaf made them 30 to 40 ps later than their
+# neighbours, and put link port registers 70 ps past the port registers'
+# mean at SS against sign-off's 44.4 ps (tree of this stage on run p19's
+# placement). Returns the number of buffers.
 proc buffer_slow_clock_pins {goal buffer_prefix net_prefix} {
+  set block [ord::get_db_block]
   set slow_groups [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] > $goal} {
@@ -253,17 +259,221 @@ proc buffer_slow_clock_pins {goal buffer_prefix net_prefix} {
     set points [lsort -real -index $axis $points]
     set runs [expr {int(ceil([llength $points] / double($group_pins)))}]
     set size [expr {int(ceil([llength $points] / double($runs)))}]
+
+    # the leaf net's driver, and its input net where it is a buffer
+    set db_net [sta::sta_to_db_net [get_nets $net]]
+    set feed NULL
+    set driver_master NULL
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set feed [[$driver findITerm A] getNet]
+          set driver_master [$driver getMaster]
+        }
+      }
+    }
     for {set start 0} {$start < [llength $points]} {incr start $size} {
       set run [lrange $points $start [expr {$start + $size - 1}]]
       set x [mean [lmap point $run {lindex $point 1}]]
       set y [mean [lmap point $run {lindex $point 2}]]
       set loads [lmap point $run {lindex $point 0}]
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads \
-        -location [list $x $y] -buffer_name $buffer_prefix -net_name $net_prefix]]
-      [[$buffer findITerm Y] getNet] setSigType CLOCK
-      puts [format "Clock buffer %s on %s for %d pins at (%.1f, %.1f)" [$buffer getName] $net [llength $run] $x $y]
+      if {$feed ne "NULL"} {
+        set buffer [odb::dbInst_create $block $driver_master $buffer_prefix$index]
+        set branch [odb::dbNet_create $block $net_prefix$index]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $branch
+        foreach pin $loads {
+          set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        $buffer setLocation [um_block $x] [um_block $y]
+        $buffer setPlacementStatus PLACED
+        set how "beside its driver"
+      } else {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads \
+          -location [list $x $y] -buffer_name $buffer_prefix -net_name $net_prefix]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        set how "behind it"
+      }
+      puts [format "Clock buffer %s on %s (%s) for %d pins at (%.1f, %.1f)" [$buffer getName] $net $how \
+        [llength $run] $x $y]
       incr index
     }
   }
   return $index
+}
+
+# Registers on port paths: those that an input port (other than the clock,
+# the mode pins and scan) reaches, and those that reach an output port.
+# Returns their clock pins.
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk scan_en test_mode} && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
+  set pins [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+      [get_fanin -to [get_ports $outputs] -flat -startpoints_only]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $pins]
+}
+
+# The register clock pins behind a clock gate, through the tree's buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean clock arrival. A clock gate whose registers stand in a line
+# along a link edge (the link's answer and output registers) delivers its
+# clock 40 to 70 ps after that mean at SS (run p19: 71 ps against 44 ps),
+# since its own tree adds two or three levels along the edge. Each clock
+# gate whose port registers' mean lies more than the goal (ps) from the
+# mean of all port registers is fed instead from a tap buffer on the tree
+# net whose arrival brings that mean back, near the gate. Three rounds,
+# each measured. Returns the number of gates moved.
+proc tap_port_clock_gates {tree_nets goal} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set port_pins [dict create]
+  foreach pin [port_register_clock_pins] {
+    dict set port_pins [get_full_name $pin] $pin
+  }
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [lmap pin [gated_clock_pins $inst] {
+      if {![dict exists $port_pins [get_full_name $pin]]} continue
+      set pin
+    }]
+    if {[llength $pins] > 0} {
+      dict set groups [$inst getName] $pins
+    }
+  }
+  puts [format "Port registers %d, %d of them behind %d clock gates" [dict size $port_pins] \
+    [llength [concat {*}[dict values $groups]]] [dict size $groups]]
+
+  set tap_delay 25.0
+  set wire_ps_per_um 0.3
+  set reach_penalty 0.2
+  set taps [dict create]
+  set index 0
+  for {set round 0} {$round < 3} {incr round} {
+    set port_mean [macro_arrival [dict values $port_pins]]
+    set moved 0
+    foreach name [lsort [dict keys $groups]] {
+      set gate [$block findInst $name]
+      set clock_iterm [$gate findITerm CLK]
+      set clock_pin [get_pins $name/CLK]
+      set offset [expr {[macro_arrival [dict get $groups $name]] - $port_mean}]
+      if {abs($offset) <= $goal} {
+        continue
+      }
+      set target [expr {[pin_arrival $clock_pin] - $offset}]
+      set box [$gate getBBox]
+      set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set current ""
+      if {[dict exists $taps $name]} {
+        set current [lindex [dict get $taps $name] 1]
+      }
+      set best ""
+      dict for {net_name data} $tree_nets {
+        lassign $data arrival points
+        if {$arrival <= 0} {
+          continue
+        }
+        foreach point $points {
+          lassign $point x y
+          set distance [block_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+          set miss [expr {abs($arrival + $tap_delay + $wire_ps_per_um * $distance - $target) + $reach_penalty * $distance}]
+          if {$best eq "" || $miss < $best_miss - 1.0} {
+            set best $net_name
+            set best_miss $miss
+            set best_distance $distance
+            set location $point
+          }
+        }
+      }
+      if {$best eq "" || $best eq $current} {
+        continue
+      }
+      puts [format "Tapping clock gate %s from %s (%.1f ps, %.0f um): its port registers %.1f ps off the mean" \
+        $name $best [lindex [dict get $tree_nets $best] 0] $best_distance $offset]
+      if {![dict exists $taps $name]} {
+        set tap [odb::dbInst_create $block $tap_master clkbuf_gate_tap_$index]
+        set feed [odb::dbNet_create $block clknet_gate_tap_$index]
+        $feed setSigType CLOCK
+        [$tap findITerm Y] connect $feed
+        $clock_iterm disconnect
+        $clock_iterm connect $feed
+        incr index
+      } else {
+        set tap [lindex [dict get $taps $name] 0]
+      }
+      set input [$tap findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [$block findNet $best]
+      $tap setLocation {*}$location
+      $tap setPlacementStatus PLACED
+      dict set taps $name [list $tap $best]
+      set moved 1
+    }
+    if {!$moved} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack -max
+  }
+  report_port_clock_spread tap_gates [dict values $port_pins]
+  return [dict size $taps]
+}
+
+# The spread of the port registers' clock arrivals about their mean
+proc report_port_clock_spread {tag pins} {
+  set arrivals [lmap pin $pins {pin_arrival $pin}]
+  set port_mean [mean $arrivals]
+  set low [expr {[tcl::mathfunc::min {*}$arrivals] - $port_mean}]
+  set high [expr {[tcl::mathfunc::max {*}$arrivals] - $port_mean}]
+  puts [format "FIGURE %s port_clock_ps mean %.1f low %.1f high %.1f registers %d" $tag $port_mean $low $high \
+    [llength $pins]]
 }
