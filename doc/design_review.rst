@@ -23,7 +23,7 @@ that covers the row and its result so far.
      - A coupled state column crosses two registered boundaries: read in the column owner at cycle 0, v2c at the row owner's check node at 5, c2v_new back at the add at 10, next subtract at 12 to 13 against the required 9.
      - serious
      - Message pins cross the boundary inside pipeline stages; the partition port budgets split those cycles.
-     - Turnaround assertion in ``hazard_unit`` and the message schedule assertions in ``link_west`` and ``link_east``, compiled into every bench run: none fired, and all 11 runs pass in the sign-off bench of the engine and of the partition (commit 43a1edc). Flat timing in func at SS and FF: not run yet, because no level is routed (``make flat-timing`` has run on placed databases only).
+     - Turnaround assertion in ``hazard_unit`` and the message schedule assertions in ``link_west`` and ``link_east``, compiled into every bench run: none fired, and all 11 runs pass in the sign-off bench of the engine and of the partition (commit 43a1edc). Flat timing in func at SS and FF on the first finished layouts (run f01, engine e22 with four copies of partition p17f): fails, -307.9 ps at SS on ``llr_ingress`` into ``u_part0``'s west link and -871.3 ps on ``scan_in`` under the bound between the clocks (run record r11); not repeated on later partitions.
    * - 2
      - A coupled request that takes an issue slot in the column owner's stream waits on its hazard unit for a row that needs it, so both partitions deadlock at the first pass.
      - serious
@@ -103,7 +103,7 @@ that covers the row and its result so far.
      - ``reset_sync`` asserts its output asynchronously into synchronous-reset logic, so flops near live ports can go metastable and see the reset in different cycles.
      - serious
      - Both assertion and release of each reset are synchronized in every destination domain.
-     - Bench runs +test=core_reset, fabric_reset, registers and capture: pass at both levels. The sign-off crossings check, which holds ``rst_core_n`` and ``rst_fabric_n`` to the reset scheme, has no recorded result yet.
+     - Bench runs +test=core_reset, fabric_reset, registers and capture: pass at both levels. Sign-off's crossings check, which holds ``rst_core_n`` and ``rst_fabric_n`` to the reset scheme: passes on the finished partition (run p19); on the engine's first routed pass (run s01) it fails, not on the resets but on three top scan segments that end on ``clk_fabric`` flops, one of them the first stage of a reset synchronizer. The placement stage now ends each top segment on a ``clk_core`` flop outside any synchronizer, and the floorplan check's segment-end verdict passes on the next floorplan's placement (trial x20, run record r12); the engine's crossings check has not been run again on a routed engine.
    * - 18
      - With six-word records a check macro serves one row's reads and the write of the row two before it, 12 accesses, in a 10-cycle window.
      - serious
