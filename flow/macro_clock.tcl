@@ -115,6 +115,43 @@ proc supply_strap_beside {y edge side} {
   return $best
 }
 
+# The point of a tree net (from collect_tree_nets) where a tap buffer best
+# meets a target arrival (ps) at a pin at (x, y) in dbu, given the delay that
+# the tap adds beyond its wire, with a penalty on its reach. Returns the
+# net's name, the distance (um) and the point, or an empty list.
+proc best_tree_tap {tree_nets x y delay target} {
+  set wire_ps_per_um 0.3
+  set reach_penalty 0.2
+  set best {}
+  dict for {name data} $tree_nets {
+    lassign $data arrival points
+    if {$arrival <= 0} {
+      continue
+    }
+    foreach point $points {
+      lassign $point point_x point_y
+      set distance [block_um [expr {abs($point_x - $x) + abs($point_y - $y)}]]
+      set miss [expr {abs($arrival + $delay + $wire_ps_per_um * $distance - $target) + $reach_penalty * $distance}]
+      if {[llength $best] == 0 || $miss < $best_miss - 1.0} {
+        set best [list $name $distance $point]
+        set best_miss $miss
+      }
+    }
+  }
+  return $best
+}
+
+# Move a tap buffer's input to a tree net, and the buffer to its point
+proc move_tap {tap net_name point} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[ord::get_db_block] findNet $net_name]
+  $tap setLocation {*}$point
+  $tap setPlacementStatus PLACED
+}
+
 # Give each memory its branch: a large buffer beside its clock pins, fed
 # from a small tap buffer on the tree net that best meets its target (the
 # mean arrival at its registers less the lead). Three rounds: first with an
@@ -157,7 +194,6 @@ proc tap_macro_clocks {macro_pins macro_drivers tree_nets lead} {
 
   set branch_delay 75.0
   set wire_ps_per_um 0.3
-  set reach_penalty 0.2
   for {set round 0} {$round < 3} {incr round} {
     set moved 0
     foreach macro [lsort [dict keys $macro_pins]] {
@@ -169,34 +205,11 @@ proc tap_macro_clocks {macro_pins macro_drivers tree_nets lead} {
         set delay [expr {[macro_arrival [dict get $macro_pins $macro]] - [lindex [dict get $tree_nets $tap_net] 0] \
           - $wire_ps_per_um * $tap_distance}]
       }
-      set best ""
-      dict for {name data} $tree_nets {
-        lassign $data arrival points
-        if {$arrival <= 0} {
-          continue
-        }
-        foreach point $points {
-          lassign $point x y
-          set distance [block_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-          set miss [expr {abs($arrival + $delay + $wire_ps_per_um * $distance - $target) + $reach_penalty * $distance}]
-          if {$best eq "" || $miss < $best_miss - 1.0} {
-            set best $name
-            set best_miss $miss
-            set best_distance $distance
-            set location $point
-          }
-        }
-      }
+      lassign [best_tree_tap $tree_nets $pin_x $pin_y $delay $target] best best_distance location
       if {$best ne $tap_net} {
         puts [format "Tapping %s from %s (%.1f ps, %.0f um) for %.1f ps" $macro $best \
           [lindex [dict get $tree_nets $best] 0] $best_distance $target]
-        set input [$tap findITerm A]
-        if {[$input getNet] ne "NULL"} {
-          $input disconnect
-        }
-        $input connect [$block findNet $best]
-        $tap setLocation {*}$location
-        $tap setPlacementStatus PLACED
+        move_tap $tap $best $location
         dict set macro_taps $macro [list $tap $best $best_distance $buffer_point]
         set moved 1
       }
@@ -390,8 +403,6 @@ proc tap_port_clock_gates {tree_nets goal} {
     [llength [concat {*}[dict values $groups]]] [dict size $groups]]
 
   set tap_delay 25.0
-  set wire_ps_per_um 0.3
-  set reach_penalty 0.2
   set taps [dict create]
   set index 0
   for {set round 0} {$round < 3} {incr round} {
@@ -413,24 +424,7 @@ proc tap_port_clock_gates {tree_nets goal} {
       if {[dict exists $taps $name]} {
         set current [lindex [dict get $taps $name] 1]
       }
-      set best ""
-      dict for {net_name data} $tree_nets {
-        lassign $data arrival points
-        if {$arrival <= 0} {
-          continue
-        }
-        foreach point $points {
-          lassign $point x y
-          set distance [block_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-          set miss [expr {abs($arrival + $tap_delay + $wire_ps_per_um * $distance - $target) + $reach_penalty * $distance}]
-          if {$best eq "" || $miss < $best_miss - 1.0} {
-            set best $net_name
-            set best_miss $miss
-            set best_distance $distance
-            set location $point
-          }
-        }
-      }
+      lassign [best_tree_tap $tree_nets $gate_x $gate_y $tap_delay $target] best best_distance location
       if {$best eq "" || $best eq $current} {
         continue
       }
@@ -447,13 +441,7 @@ proc tap_port_clock_gates {tree_nets goal} {
       } else {
         set tap [lindex [dict get $taps $name] 0]
       }
-      set input [$tap findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect [$block findNet $best]
-      $tap setLocation {*}$location
-      $tap setPlacementStatus PLACED
+      move_tap $tap $best $location
       dict set taps $name [list $tap $best]
       set moved 1
     }
