@@ -88,7 +88,8 @@ x27,2026-12-21,1d22e33+,ldpc_engine,cts,-0.0721,-3.41,-0.0278,,,4873,44948,engin
 x28,2026-12-21,6432556+,ldpc_engine,global_place,,,,,,,,first placement of trial x20: the power check refused it (PSM-0069) since the pin-edge bands left short rows between the stacked decision memories with no strap for their rails; the bands now span the halo as well
 c05,2026-12-21,4d85705,both,ci,,,,,,,,clean-clone make test at 4 threads failed at early-engine: sign-off's constrained item refused scan_in taken as asynchronous in func (64 ports with hold cut); see x26
 c06,2026-12-21,687abf9,both,ci,,,,,,,,clean-clone make test at 6 threads passed in 42 minutes
-g01,2026-12-21,f821bfc,ldpc_engine,rtl_power_up,,,,,,,,the bench on RTL in Verilator with random power-up values (+verilator+rand+reset+2, seeds 1 to 5) and all ones: from seed 2 every run stopped at 0 ns on design assertions judged before reset (window_ctrl pass counts, llr_ingress shift with no position); with the design's assertions off until power_on's reset has acted all 77 runs pass; sign-off gatesim on the partition's synthesized netlist then passes 11 of 11 runs
+g01,2026-12-21,f821bfc,ldpc_engine,rtl_power_up,,,,,,,,the bench on RTL in Verilator with random power-up values (+verilator+rand+reset+2, seeds 1 to 5) and all ones: from seed 2 every run stopped at 0 ns on design assertions judged before reset (window_ctrl pass counts, llr_ingress shift with no position); with the design's assertions off until power_on's reset has acted all 66 runs (seeds 1 to 5 and all ones) pass; sign-off gatesim on the partition's synthesized netlist then passes all 11 runs from each of its four starts (44 runs)
 p20a,2026-12-21,38fcbc3,ldpc_part,cts,-0.0002,-0.0002,-0.0204,,,13314,100885,tree with twin leaf buffers for slow clock pins and 13 clock gates re-tapped: port registers' clock -22.5 to +24.1 ps about their mean at SS (placement parasitics) against -36.0 to +70.4 ps with the same tree before the change; 5349 hold buffers
 p20b,2026-12-21,38fcbc3,ldpc_part,global_route,-0.0723,-6.63,-0.0386,293,,13411,101712,global route of p20a: 293 overflows (197 in p19) of which 170 over the west check memory's north edge; WNS -72.3 ps (p19 -82.7) with link inputs into coupled_sum worst, behind hold buffers on the shared input net (one BUFx2 at 195 ps slew); detailed route allowance raised to 300
 c07,2026-12-21,38fcbc3,both,ci,,,,,,,,clean-clone make test at 3 threads beside the partition's detailed route passed in 70 minutes (bench with the design's assertions off until reset: the bench, coverage and mutants items pass at both levels)
+p20c,2026-12-21,380eb71,ldpc_part,final,-0.2176,-20.46,-0.0255,293,0 (router),13411,101712,detailed route of p20b: 48993 11731 10268 1058 297 106 29 8 8 0 violations in 10 passes (127 min on 12 threads; 35.4 GB); flow's final report WNS -217.6 ps; own report at SS alone on the SPEF with scan enable free -133.0 ps (TNS -19.9 ns) on west_in_data into coupled_sum and west_out_data behind input nets of up to 65 fF (551 ps slew at the far pin); see r13
