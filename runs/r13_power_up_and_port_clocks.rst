@@ -129,3 +129,26 @@ the port registers' clocks, is what keeps the link inputs from their
 budget; the next pass has to bring the link logic to its pins (memories
 off the link edges, or a buffer for each input beside its pin with the
 net over the memory on M5 and M6) before the closure ECO can finish it.
+
+Sign-off (p20s)
+---------------
+
+``signoff run signoff/ldpc_part.toml -j 14 --record`` on the finished
+database, 66 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 19   slew/func/SS: 84 pins over; worst u_west/g_quarter[2].units[79]/D 0.6258 ns
+                                capacitance/func/SS: u_rotator/_16083_/Y 23.56 fF (at most 23.04)
+   FAIL  slack       43 of 54   setup/func/SS: -0.12633 ns, west_in_data[79] to u_west/coupled_sum[109]/D; 859 of 28341
+                                output_setup/func/SS: -0.031995 ns, u_west/west_out_data[29] to west_out_data[29]
+                                hold/func/FF: -0.032045 ns, bist_en to u_mbist/test_read/D; 9 of 28341
+   FAIL  clocks      12 of 15   slew/func/TT: 83.693 ps (at most 60), u_west/west_out_data[330]/CLK; 1 of 13343
+   PASS  gatesim     22 of 22   PASS  ir   2 of 2 (0.47% VDD, 0.39% VSS)   PASS  drc, lvs, routing, equiv, rtl
+   SIGNOFF FAIL ldpc_part (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Against p19 the port-register spread and the gate-level simulation now
+pass; setup is as far off (-126.3 against -127.6 ps) with more endpoints
+(859 against 633), since the link inputs' nets are the cause and this
+pass did not touch them. The run wrote the partition's figures to
+``runs/signoff.csv``.

@@ -93,3 +93,4 @@ p20a,2026-12-21,38fcbc3,ldpc_part,cts,-0.0002,-0.0002,-0.0204,,,13314,100885,tre
 p20b,2026-12-21,38fcbc3,ldpc_part,global_route,-0.0723,-6.63,-0.0386,293,,13411,101712,global route of p20a: 293 overflows (197 in p19) of which 170 over the west check memory's north edge; WNS -72.3 ps (p19 -82.7) with link inputs into coupled_sum worst, behind hold buffers on the shared input net (one BUFx2 at 195 ps slew); detailed route allowance raised to 300
 c07,2026-12-21,38fcbc3,both,ci,,,,,,,,clean-clone make test at 3 threads beside the partition's detailed route passed in 70 minutes (bench with the design's assertions off until reset: the bench, coverage and mutants items pass at both levels)
 p20c,2026-12-21,380eb71,ldpc_part,final,-0.2176,-20.46,-0.0255,293,0 (router),13411,101712,detailed route of p20b: 48993 11731 10268 1058 297 106 29 8 8 0 violations in 10 passes (127 min on 12 threads; 35.4 GB); flow's final report WNS -217.6 ps; own report at SS alone on the SPEF with scan enable free -133.0 ps (TNS -19.9 ns) on west_in_data into coupled_sum and west_out_data behind input nets of up to 65 fF (551 ps slew at the far pin); see r13
+p20s,2026-12-21,380eb71,ldpc_part,signoff,-0.1263,-16.6,-0.0320,,0 (DRC pass),13204,,sign-off of p20c with --record (66 min at -j 14): 24 items pass (gatesim 22 of 22, equiv, rtl, crossings, DRC, LVS, routing, IR 0.47% VDD 0.39% VSS, grid, macros, power, placement, corners, parasitics, sdc, constrained, exceptions; clocks' port-register spread now passes); fails setup -126.3 ps SS 859 endpoints (link inputs), output setup -32.0 ps on 1, hold -20.7/-28.1/-32.0 ps on bist_en into u_mbist (1/2/9), 84 slew pins at SS (626 ps), one capacitance, clock slew 83.7 ps at one pin at TT; 13 figures written to runs/signoff.csv

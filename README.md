@@ -12,53 +12,66 @@ position every 116 cycles, about 13.7 Gb/s of coded data.
 `ldpc_engine` after its first routed pass (run e21): the four partitions,
 the input memories and `llr_ingress` in the west column, `decision_egress`
 (red) in the east column, and the test clock unit, window control and
-lockup latches in the south strip. The finished partition of run p19, cells
-coloured by unit, is in `runs/ldpc_part_route_p19.png`.
+lockup latches in the south strip. The finished partition of run p20, cells
+coloured by unit, is in `runs/ldpc_part_route_p20.png` (run p19's in
+`runs/ldpc_part_route_p19.png`): `u_west` (orange) runs down the west
+edge in the strip beside the check memory, where its link inputs'
+nets reach their logic.
 
-**The design is not signed off.** Both levels have a routed database and
-a GDS. The partition was taken again from its power grid this pass (run
-p19, run record r12): each memory now has M5 straps of its own, and its
-functional IR passes (0.47% against 0.6%). Its detailed route ends with no
-violation, and its sign-off run fails setup by 128 ps on link paths
-through the port registers, hold by 8 ps at FF on 13 endpoints, the
-transition limit on 82 pins at SS, one capacitance, the port-register
-skew limit, the gate-level simulation from a random power-up state (on
-the synthesized netlist too), and its record item, which has no row yet. The
-engine's routed database is still that of its first pass (runs e19 to e22,
-run record r11), built on the partition's earlier views; a trial of its
-next floorplan (wider west column, routability-driven placement, scan
-segments that end on core-clock flops) leaves 6,140 violations after two
-detailed-route passes against 30,316 (trial x23). The figures below come from
-commit `4d85705` (partition, run p19) and from the runs a row names.
+**The design is not signed off.** The partition was rebuilt from its
+synthesis this pass on a new machine (run p20, run record r13), with a
+clock tree that balances the port registers, and routed to its GDS: its
+detailed route ends with no violation after 10 passes. Its sign-off run
+(p20s) passes DRC, LVS, equivalence, RTL match, crossings, gate-level
+simulation (all 22 runs, now that the bench holds the design's
+assertions off until reset), grid, macros, power, placement, corners,
+parasitics, routing, IR (0.47% VDD, 0.39% VSS against 0.6%), sdc,
+constrained and exceptions, and the port-register spread that failed in
+p19: 24 items pass. It fails setup by 126 ps at SS on the
+link inputs (859 endpoints), whose input nets reach their logic across
+about 100 um beside the west memories, one output by 32 ps, hold by up to
+32 ps on `bist_en` into `u_mbist`, the transition limit on 84 pins at SS
+and one capacitance, and the clock slew limit at one port register's
+clock pin (83.7 ps against 60 ps at TT). Its figures are recorded in
+`runs/signoff.csv`. The engine's routed database is still
+that of its first pass (runs e19 to e22, run record r11), built on the
+partition's earlier views; it was not rebuilt this pass, and the
+partition's views of p20 were not written. A trial of the
+engine's next floorplan (wider west column, routability-driven
+placement, scan segments that end on core-clock flops) leaves 6,140
+violations after two detailed-route passes against 30,316 (trial x23).
+The partition's figures below come from commit `380eb71` (runs p20a to
+p20c and sign-off run p20s) unless a row names run p19 (commit
+`4d85705`); the engine's from the runs a row names.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -127.6 ps in func at SS on extracted wires (633 of 28,341 endpoints, TNS -9.2 ns), worst from `west_in_data[5]` into a `west_out_data` port register (paths through memories are estimates, from typical-only views); engine -170.2 ps at SS on the flow's extraction of its first routed pass (TNS -24.3 ns), worst at the `llr_valid` and `llr_last` inputs | sign-off run p19, run e22 |
-| Hold | not negative at SS and FF with 8 ps | partition -2.2 ps at TT on 3 endpoints (`rst_n` into `u_mbist`), -7.9 ps at FF on 13 (scan inputs in `u_west`); engine -56.8 ps at FF (flow) | sign-off run p19, run e22 |
-| Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs fail from their second seed, on the synthesized and the final netlist alike (the window controller's pass counts of the partitions disagree, or a shift beat of `u_part3` is missing) | sign-off run p19 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -170.2 ps at SS on the flow's extraction of its first routed pass (TNS -24.3 ns), worst at the `llr_valid` and `llr_last` inputs | sign-off run p20s, run e22 |
+| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -56.8 ps at FF (flow) | sign-off run p20s, run e22 |
+| Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset (they had judged registers at 0 ns, before reset, and failed every run from the second seed in p19) | sign-off run p20s, run g01 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass at both levels | `signoff --only bench`, commit 43a1edc |
 | Coverage | 90% of lines and branches | engine 100% lines, 99.4% branches; partition 100%, 99.6% | `signoff --only coverage`, commit 7b9a1c4 |
 | Mutants | 26 of 30 and 14 of 20 caught | engine 28 of 30 and 18 of 20, partition 28 of 30 and 20 of 20 | `signoff --only mutants`, commit 7b9a1c4 |
-| Partition utilization | 53% | 53.3% after placement, 56.5% after the tree and routing | run p19 |
+| Partition utilization | 53% | 53.3% after placement, 56.5% after the tree and routing | run p20 |
 | Partition shape | about 1.3:1, links west and east | core 163.1 x 214.9 um (1.32) | run p17 |
 | SLVT share | at most 32% of cells | 18.5% (partition), 16.7% (engine), synthesis | first synthesis |
 | Scan chains | at most 1,000 flops, within 5% | 64 chains of 208 to 209 flops a partition segment, 886 a whole chain | run p17 |
 | Engine channels | at most 12 um, 33 um for the keep-out | 11.664, 32.832, 11.664 um | engine floorplan |
 | Shift phases | 1.0 ns a step at TT | 0.977 to 0.998 ns at TT, 1.46 to 1.49 ns at SS, 0.71 to 0.73 ns at FF, synthesized netlist (estimate) | `make phase-spacing` |
-| Size | about 128,000 cells, 68 macros | 4 x 93,321 + 42,176 cells placed, 68 macros; 4 x 101,583 + 43,979 routed | runs p19, e18, e21 |
-| Partition clock tree | memories about 50 ps ahead of their registers | 30.0 to 85.8 ps ahead at SS (mean 55.0 ps); register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires; 5,760 hold buffers | run p19, `make part-clock-report` |
-| Partition routing | M1 to M6, no violation | 197 overflows at global route, above the check memories' corners; no violation after 12 detailed-route passes (74 minutes, 36 GB); sign-off LVS passes | run p19 |
+| Size | about 128,000 cells, 68 macros | 4 x 93,321 + 42,176 cells placed, 68 macros; 4 x 101,712 + 43,979 routed | runs p20, e18, e21 |
+| Partition clock tree | memories about 50 ps ahead of their registers; port registers within 5% of the period (44.4 ps) of their mean | p19: memories 30.0 to 85.8 ps ahead at SS (mean 55.0 ps), register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires, 5,760 hold buffers, port registers 71.0 ps from their mean in sign-off; p20a: memories 28.8 to 67.1 ps ahead (mean 46.6 ps), port registers -22.5 to +24.1 ps about their mean at SS and -17.2 to +21.2 ps at FF on placement parasitics, 5,349 hold buffers; on the finished layout sign-off's port-register spread passes at every corner, and its clock slew fails at one pin (83.7 ps against 60 ps at TT) | runs p19, p20a, sign-off run p20s, `make part-clock-report` (run p19) |
+| Partition routing | M1 to M6, no violation | p19: 197 overflows at global route, above the check memories' corners, no violation after 12 detailed-route passes (74 minutes, 36 GB), sign-off LVS passes; p20b: 293 overflows at global route (170 over the west check memory's north edge), 0 violations after 10 detailed-route passes (48,993, 11,731, 10,268, 1,058, 297, 106, 29, 8, 8, 0; 127 minutes on 12 threads, 35.4 GB peak) | runs p19, p20b, p20c |
 | Engine clock tree | balanced against the partitions' insertion delay from their views | partitions' registers -9 to +22 ps from the engine's mean at SS, +44 to +80 ps at FF; engine mean latency 898 ps at SS; memories 43 to 51 ps ahead of their registers | run e19 |
 | Engine routing | M1 to M7, no violation | 66 overflows at global route; 23,289 violations after a detailed route capped at four passes; the next floorplan's trial leaves 11 overflows and 6,140 violations after two passes against 30,316 | runs e20, e21, trial x23 |
 | Engine sign-off | SIGNOFF PASS | fails: func setup -0.898 ns at SS (939 of 10,602 endpoints), func hold -0.107 ns, shift hold -0.474 ns at SS, transition (173 pins) and one capacitance, clocks (port-register skew 156 ps, lockup-latch clock slew 178 ps), equivalence and RTL match (64 lockup latches), crossings (scan segments ending on `clk_fabric` flops); passes placement, power, grid, IR, macros, parasitics, corners, constrained, size, structure; routing, sdc and exceptions did not report; DRC and LVS not run | sign-off runs s01, s02 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.162% (VDD) and 0.172% (VSS) on its finished database fed at the routed engine's straps; engine 0.86% on a placed database (estimates, typical-only memory models) | `scripts/shift_ir.sh`, runs p19i and e16 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | on the finished layouts: func SS setup -871.3 ps (scan_in into AHB scan inputs under the bound between the clocks), -307.9 ps on `llr_ingress` into `u_part0`'s link, hold -131.0 ps; shift setup -2.6 ns at SS from `scan_en`, hold -2.6 ns; capture setup passes, hold -474 ps at SS | `scripts/flat_timing.sh`, run f01 (engine e22, partition p17f) |
-| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.474% (VDD), 0.393% (VSS) at a posterior memory; engine 1.62% (VDD), 1.48% (VSS) fed at its bumps (estimates, typical-only memory models) | sign-off runs p19, s02 |
-| Transition | 320 ps | partition 82 pins over at SS (worst 478 ps), 23 at TT and 6 at FF, and one output 1 fF over its capacitance | sign-off run p19 |
-| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC and LVS pass | sign-off run p19 |
+| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.47% (VDD), 0.39% (VSS) (sign-off run p20s; 0.474% and 0.393% in p19); engine 1.62% (VDD), 1.48% (VSS) fed at its bumps (estimates, typical-only memory models) | sign-off runs p20s, s02 |
+| Transition | 320 ps | partition 84 pins over at SS (worst 626 ps at `u_west/g_quarter[2].units[79]`), 30 at TT and 27 at FF, and one output 0.5 fF over its capacitance | sign-off run p20s |
+| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC and LVS pass | sign-off run p20s |
 
 ## Status
 
@@ -69,7 +82,7 @@ RTL's areas; constraints in func, shift and capture at both levels
 (`signoff --early` passes sdc, constrained and exceptions); both levels'
 flows through global placement within the stage's timing goal, with the
 partition's floorplan check; the partition's clock tree, routing, GDS,
-hand-off files and views, with sign-off's placement, grid, macros, power,
+hand-off files and views of run p19, with sign-off's placement, grid, macros, power,
 IR, routing, DRC, LVS, equivalence, RTL match, crossings, structure, sdc,
 constrained and exceptions passing; the
 four-state reset check; the test clock's delay line and its spacing
@@ -78,15 +91,14 @@ internal nets and no instance named after a net).
 
 Open, each listed in `signoff/pending`:
 
-- The partition (run p19) misses setup by 128 ps on the link paths from a
-  `west_in_data` pin into a `west_out_data` port register, hold by up to
-  8 ps at FF on 13 scan inputs, the transition limit on 82 pins at SS,
-  one capacitance, and the port-register skew limit (71 ps against 44 ps
-  at SS on 42 link port registers). Sign-off's record item has no row
-  for the partition in `runs/signoff.csv` yet. Its gate-level simulation fails from the second random
-  power-up seed on both netlists, which points to a register that starts
-  unknown and that the bench's outcome depends on; the RTL is frozen, and
-  this failing run is the reason for its next change.
+- The partition (sign-off run p20s) misses setup by 126 ps at SS on the
+  link inputs, whose input nets reach their logic across about 100 um
+  beside the west memories, one output by 32 ps, hold by up to 32 ps on
+  `bist_en` into `u_mbist`, the transition limit on 84 pins at SS, one
+  capacitance, and the clock slew limit at one port register's clock pin
+  (83.7 ps against 60 ps at TT). The port registers' spread now passes.
+  The link inputs need their logic brought to the pins (run record r13)
+  before the closure ECO can finish them.
 - The partition's closure ECO (`flow/eco.tcl`: clock buffers among the
   slow port registers, transition, setup and hold repair on extracted
   wires, incremental route) has not yet routed to the end (runs x06 to
