@@ -179,4 +179,4 @@ and GNU make. `.ci/run` installs the Debian packages that are missing.
 | `flow/` | synthesis settings and OpenROAD stages |
 | `scripts/` | schedule generator, own checks, layout picture |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `runs/` | table of runs and records of the runs that decided something |
+| `runs/` | table of runs, records of the runs that decided something, layout pictures, and each level's sign-off figures (`signoff.csv`, written by `signoff run --record`) |
