@@ -94,3 +94,7 @@ p20b,2026-12-21,38fcbc3,ldpc_part,global_route,-0.0723,-6.63,-0.0386,293,,13411,
 c07,2026-12-21,38fcbc3,both,ci,,,,,,,,clean-clone make test at 3 threads beside the partition's detailed route passed in 70 minutes (bench with the design's assertions off until reset: the bench, coverage and mutants items pass at both levels)
 p20c,2026-12-21,380eb71,ldpc_part,final,-0.2176,-20.46,-0.0255,293,0 (router),13411,101712,detailed route of p20b: 48993 11731 10268 1058 297 106 29 8 8 0 violations in 10 passes (127 min on 12 threads; 35.4 GB); flow's final report WNS -217.6 ps; own report at SS alone on the SPEF with scan enable free -133.0 ps (TNS -19.9 ns) on west_in_data into coupled_sum and west_out_data behind input nets of up to 65 fF (551 ps slew at the far pin); see r13
 p20s,2026-12-21,380eb71,ldpc_part,signoff,-0.1263,-16.6,-0.0320,,0 (DRC pass),13204,,sign-off of p20c with --record (66 min at -j 14): 24 items pass (gatesim 22 of 22, equiv, rtl, crossings, DRC, LVS, routing, IR 0.47% VDD 0.39% VSS, grid, macros, power, placement, corners, parasitics, sdc, constrained, exceptions; clocks' port-register spread now passes); fails setup -126.3 ps SS 859 endpoints (link inputs), output setup -32.0 ps on 1, hold -20.7/-28.1/-32.0 ps on bist_en into u_mbist (1/2/9), 84 slew pins at SS (626 ps), one capacitance, clock slew 83.7 ps at one pin at TT; 13 figures written to runs/signoff.csv
+p20x,2026-12-21,119bdca,ldpc_part,global_route,,,,,,,,tree and global route with the tree stage as in p19 (same placement as p20): port registers -36.0 to +70.4 ps about their mean at SS (own report on the tree's database); global route's setup repair reached +19 ps against its 25 ps margin before hold repair; stopped during hold repair to rebuild the tree with balanced port registers (p20a)
+x29,2026-12-21,b9593ff,ldpc_engine,gatesim,,,,,,,,signoff --only gatesim on the engine's synthesized netlist: refused since the partition's views (build/ldpc_part/views) were not written; not a result
+s04,2026-12-21,b9593ff,ldpc_part,signoff,,,,,,,,first whole sign-off of p20c: ended at 1 minute when a stopped views make's process group took it down; restarted as p20s
+v01,2026-12-21,b9593ff,ldpc_part,views,,,,,,,,make part-views after p20c: started the tree stage again since flow/macro_clock.tcl had changed (refactor b9593ff) and was stopped before it wrote a database; the tree stage's signature is renewed, so make reruns that stage once; no views written
