@@ -12,6 +12,14 @@ load_corners $build/3_2_place.odb 0
 set block [ord::get_db_block]
 set_cell_choices
 
+# Legalize with the reach that the placement stage allows. The placement
+# packs llr_ingress into the rows beside the input memories' pin edges,
+# where the tree's buffers left four cells without a free site within the
+# legalizer's default reach (27 um) on the views of run p20.
+proc legalize {} {
+  detailed_placement -max_displacement [setting max_displacement]
+}
+
 # The partition's late insertion delay (rising) at a corner, from its view
 proc partition_insertion {corner} {
   global corner_role
@@ -125,7 +133,7 @@ foreach inst [$block getInsts] {
 puts "FIGURE cts multiplexer_copies_merged $merged"
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # The engine's own register clock pins and the partitions
@@ -299,7 +307,7 @@ foreach part $partitions {
   }
   puts "FIGURE cts ${part}_delay_stages $part_stages"
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 balance_report cts_balanced
 
@@ -325,7 +333,7 @@ repair_timing -setup -repair_tns 100
 with_hold_cells {
   repair_timing -hold -hold_margin 10
 }
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
