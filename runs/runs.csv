@@ -98,3 +98,9 @@ p20x,2026-12-21,119bdca,ldpc_part,global_route,,,,,,,,tree and global route with
 x29,2026-12-21,b9593ff,ldpc_engine,gatesim,,,,,,,,signoff --only gatesim on the engine's synthesized netlist: refused since the partition's views (build/ldpc_part/views) were not written; not a result
 s04,2026-12-21,b9593ff,ldpc_part,signoff,,,,,,,,first whole sign-off of p20c: ended at 1 minute when a stopped views make's process group took it down; restarted as p20s
 v01,2026-12-21,b9593ff,ldpc_part,views,,,,,,,,make part-views after p20c: started the tree stage again since flow/macro_clock.tcl had changed (refactor b9593ff) and was stopped before it wrote a database; the tree stage's signature is renewed, so make reruns that stage once; no views written
+p20r,2026-12-21,ed0d147,ldpc_part,cts,-0.0002,-0.0002,-0.0204,,,13314,100885,tree stage of p20 rerun through make after the refactor b9593ff (12 threads; 20 minutes): the database is byte-identical to p20a's; global route and detailed route and finish kept
+v02,2026-12-21,ed0d147,ldpc_part,views,,,,,,,,views of the finished partition p20c written through make one corner a session: LEF and slow/typical/fast Liberty; insertion delay 413.5 ps (SS) and 277.3 ps (FF); west_out_data[0] clock-to-output 475/350/279 ps at the smallest load
+e23,2026-12-21,d3a5a6d,ldpc_engine,global_place,-0.2109,-6.62,,not routed,,4543,43168,engine floorplan to placement on the views of p20 (v02) with trial x23's floorplan: llr_ingress packs the rows beside the input memories' pin edges at about 100% of their area in 10 um bins
+x31,2026-12-21,d3a5a6d,ldpc_engine,cts,,,,,,,,engine tree stage on e23: stopped at its first legalization (DPL-0036) with four cells (three llr_ingress registers and a leaf clock buffer) beside the input memories and no free site within the default 27 um; the stage now legalizes with the placement stage's reach
+e24,2026-12-21,ca4410d,ldpc_engine,cts,-0.0762,-1.85,-0.0530,,,4788,44576,engine tree on e23: mean latency 1028 ps at SS; partitions -4.5 to +11.2 ps about the engine's mean at SS and +34.7 to +56.2 at FF; memories 50.5 to 87.5 ps ahead; 482 hold buffers
+x30,2026-12-21,ed0d147,ldpc_part,eco,-0.0305,,0.0016,,31231 after the first pass,,,closure ECO (flow/eco.tcl) on a copy of p20c's routed database in a folder of its own at 3 threads: before WNS -133.0 ps on extracted wires; 3 clock buffers; repair_design 60 buffers and 14 resizes for 60 slew and 20 capacitance misses; setup repair 1515 resizes and 19 clones to WNS -30.5 ps (TNS -30.5 ps) in the repair's own reckoning with the new nets unannotated (EST-0027); 489 hold buffers; 4085 nets touched and 3514 rewired; first detailed-route pass 31231 violations in 69 minutes (35.0 GB peak); stopped in the second pass to free memory for the engine's detailed route
