@@ -17,15 +17,30 @@ if {![grt::have_routes]} {
 # the goal.
 set overflow_allowance 300
 set congestion_report $build/reports/5_1_grt.congestion.rpt
-if {![file exists $congestion_report]} {
-  error "No congestion report $congestion_report"
-}
-set report [open $congestion_report]
 set overflow 0
-foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-  incr overflow $value
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $value
+  }
+  close $report
+} else {
+  # The router writes no congestion report when nothing overflows, so
+  # take the figure that the global route stage printed.
+  set log_file $build/logs/5_1_grt.log
+  if {![file exists $log_file]} {
+    error "No congestion report $congestion_report and no log $log_file"
+  }
+  set log [open $log_file]
+  set found [regexp {FIGURE grt overflow (\d+)} [read $log] -> overflow]
+  close $log
+  if {!$found} {
+    error "No congestion report $congestion_report and no overflow figure in $log_file"
+  }
+  if {$overflow != 0} {
+    error "$log_file gives $overflow overflows but there is no congestion report"
+  }
 }
-close $report
 puts "FIGURE route grt_overflow $overflow"
 if {$overflow > $overflow_allowance} {
   error "The global route has $overflow overflows, over the allowance of $overflow_allowance"
