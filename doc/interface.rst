@@ -263,7 +263,7 @@ Memory BIST
 
 Write 1 to ``CONTROL`` bit 0. ``STATUS`` bits 1 and 2 and the ``BIST_FAIL``
 registers clear, ``STATUS`` bit 0 rises, March C- runs on all 68
-macros in parallel (10 x 64 accesses per element, about 700 ``clk_core``
+macros in parallel (10 accesses to each of 64 words, 640 a macro, about 700 ``clk_core``
 cycles), and then bit 0 falls and bit 1 rises. Bit 2 and the ``BIST_FAIL``
 registers show which macros returned a wrong word. After BIST the memories
 hold the last March background and the window is empty.
