@@ -6,7 +6,7 @@ THREADS ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: signoff signoff-part signoff-engine
-.PHONY: all test code sched cases bench-engine bench-part model-selftest generated xcheck checks-fail signoff-function-engine signoff-function-part early-part early-engine
+.PHONY: all test code sched cases bench-engine bench-part model-selftest generated xcheck window-check window-check-fail checks-fail signoff-function-engine signoff-function-part early-part early-engine
 
 all: test
 
@@ -47,6 +47,13 @@ generated: code
 xcheck:
 	scripts/run_xcheck.sh
 
+# check memory access windows on the RTL, and on a copy with a late write
+window-check:
+	scripts/check_windows.sh
+
+window-check-fail:
+	scripts/check_windows.sh --late-write
+
 # each own check must fail on its bad input
 checks-fail:
 	@echo "checks-fail: four-state check without reset"
@@ -54,6 +61,8 @@ checks-fail:
 	@echo "checks-fail: Vt mix over the SLVT limit"
 	! $(PYTHON) scripts/check_vt_mix.py tests/cases/vt_mix_over.v
 	$(MAKE) phase-spacing-fail
+	@echo "checks-fail: check memory write strobe one cycle late"
+	$(MAKE) window-check-fail
 	@echo "checks-fail: all bad inputs rejected"
 
 # sign-off groups of every landing
@@ -86,5 +95,5 @@ signoff: SCAN_SIM_PART_DB = $(PART_BUILD)/final.odb
 signoff: SCAN_SIM_ENGINE_DB = $(ENGINE_BUILD)/final.odb
 signoff: signoff-part signoff-engine shift-ir flat-timing scan-sim-part scan-sim-engine bist-netlist
 
-test: code model-selftest generated xcheck checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine phase-spacing
+test: code model-selftest generated xcheck window-check checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine phase-spacing
 	@echo "test: every step passed"

@@ -108,7 +108,7 @@ that covers the row and its result so far.
      - With six-word records a check macro serves one row's reads and the write of the row two before it, 12 accesses, in a 10-cycle window.
      - serious
      - 20-bit records fill exactly 5 words a row, and the access windows are fixed in the specification (reads in cycles 7k to 7k+4, writes in 7k+5 to 7k+9).
-     - Every bench run compares its decisions with the model or the codewords: all 11 pass at both levels (32 positions in the workload run). Nothing flags an access outside its window directly, so a clash would show only as a wrong decision.
+     - Every bench run compares its decisions with the model or the codewords: all 11 pass at both levels (32 positions in the workload run). An own check outside the sign-off bench, ``make window-check`` (``scripts/check_windows.sh``), holds every access of both check memories in each partition to its window, counted in cycles from the phase strobe: decode reads of rows 0 and 1 in cycles 0 to 4 and of row k in 7k to 7k+4, the write of row k-2 in 7k+5 to 7k+9, shift reads in beat order and the write-behind writes while the next row is read (the last row in cycles 51 to 55), and BIST accesses one cycle after the ``bist_`` pins, each at its word and address half, with one requester a macro and cycle. It builds the engine bench on the RTL with ``tb/check_memory_windows.sv`` bound into every ``check_mem`` and runs the bench's 11 tests. Every run ends with BENCH PASS, and together they checked 167,472 reads and 166,880 writes (176,828 in decode phases, 121,680 in shift phases, 35,840 by BIST, and 4 writes already registered when the core reset of the registers run cut the phase), with none outside its window, none missed and no clash. On a copy of the RTL with the decode write strobe one cycle late, ``make window-check-fail`` refuses the design: the workload run stops at decode cycle 19, where macro 0 of ``u_part0`` made no write of row 0 word 0.
    * - 19
      - An empty row owner that sends c2v = 0 still makes the column owner write sat8(sat6(P)), clipping a valid neighbour's state column to 6 bits.
      - serious
