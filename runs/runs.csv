@@ -104,3 +104,5 @@ e23,2026-12-21,d3a5a6d,ldpc_engine,global_place,-0.2109,-6.62,,not routed,,4543,
 x31,2026-12-21,d3a5a6d,ldpc_engine,cts,,,,,,,,engine tree stage on e23: stopped at its first legalization (DPL-0036) with four cells (three llr_ingress registers and a leaf clock buffer) beside the input memories and no free site within the default 27 um; the stage now legalizes with the placement stage's reach
 e24,2026-12-21,ca4410d,ldpc_engine,cts,-0.0762,-1.85,-0.0530,,,4788,44576,engine tree on e23: mean latency 1028 ps at SS; partitions -4.5 to +11.2 ps about the engine's mean at SS and +34.7 to +56.2 at FF; memories 50.5 to 87.5 ps ahead; 482 hold buffers
 x30,2026-12-21,ed0d147,ldpc_part,eco,-0.0305,,0.0016,,31231 after the first pass,,,closure ECO (flow/eco.tcl) on a copy of p20c's routed database in a folder of its own at 3 threads: before WNS -133.0 ps on extracted wires; 3 clock buffers; repair_design 60 buffers and 14 resizes for 60 slew and 20 capacitance misses; setup repair 1515 resizes and 19 clones to WNS -30.5 ps (TNS -30.5 ps) in the repair's own reckoning with the new nets unannotated (EST-0027); 489 hold buffers; 4085 nets touched and 3514 rewired; first detailed-route pass 31231 violations in 69 minutes (35.0 GB peak); stopped in the second pass to free memory for the engine's detailed route
+e25,2026-12-21,ca4410d,ldpc_engine,global_route,-0.1086,-5.59,-0.0684,0,,4912,45316,engine global route of e24: no overflow (x23 11; e20 66); WNS -440.8 ps on the routed wires before repair and -108.6 ps after; 591 hold buffers
+x32,2026-12-21,ca4410d,ldpc_engine,detail_route,,,,0,,,,engine detailed route through make: stopped at its start on the missing congestion report (the router writes none without overflow); the stage now reads the global route's overflow figure from its log

@@ -1,0 +1,105 @@
+Engine on the partition's p20 views, and the partition's closure ECO
+====================================================================
+
+This pass wrote the views of the finished partition p20, rebuilt the
+engine on them with trial x23's floorplan, and tried the partition's
+closure ECO on a copy of p20's routed database. The build folder had
+survived from the previous pass.
+
+Partition tree stage and views (p20r, v02)
+------------------------------------------
+
+make reran the partition's tree stage once, since the refactor of the
+tree-net search (commit b9593ff) had changed its inputs. At 12 threads it
+wrote a database byte-identical to p20a's in 20 minutes, so the global
+route, the detailed route and the finish were kept. The views were then
+written from the finished database, one corner a session:
+
+.. code-block:: text
+
+   insertion delay (max_clock_tree_path)   SS 413.5 ps   FF 277.3 ps
+   west_out_data[0] clock to output        slow 475.0   typical 349.9   fast 279.4 ps
+
+Engine placement and tree (e23, x31, e24)
+-----------------------------------------
+
+Placement on the new views reads WNS -210.9 ps (trial x23 on p17f's
+views: -179.2 ps). A density count in 10 um bins shows llr_ingress packed
+at about 100% of the row area in the rows beside the input memories' pin
+edges (x 30 to 40 um, y 50 to 120 um), while the rest of the west column
+sits at 20 to 45%. The tree stage's first legalization then found no free
+site within the legalizer's default reach of 27 um for three llr_ingress
+registers and a leaf clock buffer (DPL-0036, run x31). The stage now
+legalizes with the placement stage's reach (100 um by 120 um), and the
+tree was built:
+
+.. code-block:: text
+
+   FIGURE cts partition_insertion_ps SS 413.53888 FF 277.26929
+   FIGURE cts balance engine_SS_ps 1027.8 u_part0_SS_ps 0.9 u_part1_SS_ps -4.5 u_part2_SS_ps -2.8 u_part3_SS_ps 11.2 engine_FF_ps 562.5 u_part0_FF_ps 55.7 u_part1_FF_ps 56.2 u_part2_FF_ps 34.7 u_part3_FF_ps 47.7
+   FIGURE cts wns_ps -76.2 tns_ps -1846.7 hold_SS_ps -15.1 hold_FF_ps -53.0 hold_tns_ps -344.7
+
+Engine global route (e25)
+-------------------------
+
+The global route leaves no overflow (trial x23: 11, run e20: 66). On the
+routed wires before repair the worst path misses by 440.8 ps; after the
+stage's repair it is -108.6 ps (TNS -5.6 ns), with hold -68.4 ps at FF
+(591 hold buffers).
+
+With no overflow the router writes no congestion report, and the
+detailed route stage stopped on the missing report (run x32). It now
+takes the global route stage's overflow figure from its log when the
+report is missing, and still stops when both are missing or when the log
+gives overflows without a report (each case tried on a scratch folder).
+Since flow/detail_route.tcl is an input of the partition's detailed
+route too, make will rerun that stage once (the script's routing
+commands are unchanged), so the engine's detailed route and finish of
+this pass were run by hand with the settings that make passes.
+
+Partition closure ECO (x30)
+---------------------------
+
+``flow/eco.tcl`` ran on a copy of p20c's routed database at 3 threads,
+beside the engine's stages:
+
+.. code-block:: text
+
+   FIGURE eco_before wns_ps -133.0 tns_ps -19933.4 hold_SS_ps -11.8 hold_FF_ps -25.5 hold_tns_ps -44.9
+   FIGURE eco clock_buffers 3
+   repair_design: 60 slew and 20 capacitance misses, 60 buffers, 14 resizes
+   repair_timing -setup: 1515 resizes, 19 clones, WNS -30.5 ps, TNS -30.5 ps
+   repair_timing -hold: 489 buffers
+   FIGURE eco touched_nets 4085 rewired 3514
+   first detailed-route pass: 31,231 violations, 69 minutes, 35.0 GB peak
+
+The repair's own figures are optimistic: the nets it creates have no
+parasitics until they are routed (EST-0027), so a split net counts as
+ideal. The run was stopped in the second routing pass to free memory for
+the engine's detailed route, which cannot run beside it (35 GB and 18 to
+21 GB on 47 GB). As in runs x08 and x13, the incremental route redoes the
+whole design's first passes, so the ECO costs about as much as the
+detailed route itself and needs the machine to itself.
+
+Where the partition's setup misses lie (p20s)
+---------------------------------------------
+
+Sign-off's endpoint table of run p20s, joined with the pins' places in
+the finished DEF, does not bear out the reading of run record r13 that
+the memory wall beside the west link is the main cause. Of the 859
+endpoints that miss setup at SS, 462 start at link inputs and 397 at
+registers. The link ones are spread over the whole height of both edges:
+
+.. code-block:: text
+
+   edge   pins below 50 um   pins from 50 um   worst
+   west        83                114            -126.3 ps (y 20 to 30 um)
+   east        44                221             -73.4 ps
+
+The register paths that miss run from high-fanout selects
+(``u_check/shift_select``) into ``east_out_data`` (-80.9 ps) and from
+``u_sequencer/record_write_word`` into the check memory's write data
+(-51.9 ps). The global route's repair read these paths 55 ps better than
+sign-off does on the extracted wires, which the ECO's repair on those
+wires takes back. Moving the link pins above the check memory alone
+would not close the partition.
