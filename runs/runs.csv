@@ -106,3 +106,6 @@ e24,2026-12-21,ca4410d,ldpc_engine,cts,-0.0762,-1.85,-0.0530,,,4788,44576,engine
 x30,2026-12-21,ed0d147,ldpc_part,eco,-0.0305,,0.0016,,31231 after the first pass,,,closure ECO (flow/eco.tcl) on a copy of p20c's routed database in a folder of its own at 3 threads: before WNS -133.0 ps on extracted wires; 3 clock buffers; repair_design 60 buffers and 14 resizes for 60 slew and 20 capacitance misses; setup repair 1515 resizes and 19 clones to WNS -30.5 ps (TNS -30.5 ps) in the repair's own reckoning with the new nets unannotated (EST-0027); 489 hold buffers; 4085 nets touched and 3514 rewired; first detailed-route pass 31231 violations in 69 minutes (35.0 GB peak); stopped in the second pass to free memory for the engine's detailed route
 e25,2026-12-21,ca4410d,ldpc_engine,global_route,-0.1086,-5.59,-0.0684,0,,4912,45316,engine global route of e24: no overflow (x23 11; e20 66); WNS -440.8 ps on the routed wires before repair and -108.6 ps after; 591 hold buffers
 x32,2026-12-21,ca4410d,ldpc_engine,detail_route,,,,0,,,,engine detailed route through make: stopped at its start on the missing congestion report (the router writes none without overflow); the stage now reads the global route's overflow figure from its log
+c08,2026-12-21,fea277c,both,ci,,,,,,,,clean-clone .ci/run (make test) with the window check in it: passed in about 61 minutes on 3 threads beside the engine's detailed route
+x33,2026-12-21,fea277c,ldpc_engine,signoff_logic,,,,,,,,signoff --only logic on e25's netlist (a temporary configuration naming 5_1_grt.odb; the detailed route changes no connection): size structure and crossings pass (the scan segments now end on clk_core flops); equiv and rtl fail on the 64 entry lockup latches (g_lockup[0]) whose D the stitch takes from the top's segment
+x34,2026-12-21,fea277c,ldpc_engine,signoff_equiv,,,,,,,,equiv and rtl on e25's netlist with the entry lockup latches' D held at 0 in [[inserted]] (u_test_clock_unit/*g_entry*/D): both pass 6 of 6; the hold is now in signoff/ldpc_engine.toml

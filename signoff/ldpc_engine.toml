@@ -37,11 +37,14 @@ sdc = ["constraints/ldpc_engine.shift.sdc"]
 name = "capture"
 sdc = ["constraints/ldpc_engine.capture.sdc"]
 
+# The stitch feeds each entry lockup latch from the last flop of the top's
+# own segment instead of from scan_in, so its D pin is held as well. In
+# func the latch reaches only the partitions' scan inputs.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_test_clock_unit/*g_entry*/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched in the layout database after placement"
+reason = "scan flops are swapped in and stitched in the layout database after placement, and the stitch puts the top's segment between scan_in and each chain's entry lockup latch"
 
 # Port budgets beyond the streams' and the AHB port's. Every pin has the
 # BUFx4 driver and the 4 fF load of the limits. In func the scan ports take
