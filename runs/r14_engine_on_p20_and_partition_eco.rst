@@ -103,3 +103,64 @@ The register paths that miss run from high-fanout selects
 sign-off does on the extracted wires, which the ECO's repair on those
 wires takes back. Moving the link pins above the check memory alone
 would not close the partition.
+
+Engine sign-off items on the routed netlist (x33 to x36)
+--------------------------------------------------------
+
+The detailed route changes no connection, so sign-off's logic items were
+run on the global route's database (a temporary configuration naming
+``5_1_grt.odb``) while the detailed route ran. Size, structure and
+crossings pass; crossings had failed in the first pass on scan segments
+that ended on ``clk_fabric`` flops. Equivalence and the RTL match failed
+on exactly the 64 entry lockup latches, whose D the layout's stitch takes
+from the last flop of the top's own segment instead of from ``scan_in``.
+With that pin held at 0 in ``[[inserted]]`` both pass 6 of 6:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 64 of 3513 registers' next states differ ... g_lockup[0].g_chain[0].g_entry.u_latch.u_latch ...
+   PASS  equiv   6 of 6 items passed   note: compared only with scan_en = 0, u_test_clock_unit/*g_entry*/D = 0
+   PASS  rtl     6 of 6 items passed
+
+Gate-level simulation passes all 22 runs. Placement, grid and macros pass
+on the placement; power and IR cannot run before the detailed route
+(extraction finds no routed net) and are no result.
+
+Check memory access windows
+---------------------------
+
+``make window-check`` binds a checker to every ``check_mem`` outside the
+sign-off bench, whose design item refuses a bench that reaches inside the
+design. It holds each access of both check memories to its window in the
+decode and shift phases and in BIST, and counts accesses that are
+missing or that clash. All 11 bench runs pass with 167,472 reads and
+166,880 writes checked; a copy of the RTL with the record write strobe
+one cycle late is refused (``make window-check-fail``):
+
+.. code-block:: text
+
+   check memory window: macro 0 made no write of row 0 word 0 at address 0 in decode cycle 19
+
+After a core reset one record write that was already registered can
+still reach a check memory in the reset's first cycle (four cases in the
+registers run). The memories are not reset and the positions' valid bits
+mask it, but the specification does not state it.
+
+Engine detailed route (e26)
+---------------------------
+
+The detailed route ran by hand with make's settings, ten passes on 14
+threads, in 3 hours 22 minutes with a 20.4 GB peak:
+
+.. code-block:: text
+
+   violations by pass: 18791 7592 7383 4703 4311 4111 4055 3798 3702 3532
+
+The first pass's floorplan had left 23,289 after four passes (run e21),
+and trial x23 6,140 after two. After the fourth pass each pass removed
+only 100 to 400 markers in about 15 to 20 minutes, so more passes alone
+will not clear the engine; where the 3,532 markers lie was not read in
+this pass. The engine's whole sign-off run, flat timing, BIST and shift
+IR on this layout were not made before the pass ended; the scan shift
+simulation of the engine's netlist was started and had not finished
+building its model after 70 minutes.

@@ -109,3 +109,6 @@ x32,2026-12-21,ca4410d,ldpc_engine,detail_route,,,,0,,,,engine detailed route th
 c08,2026-12-21,fea277c,both,ci,,,,,,,,clean-clone .ci/run (make test) with the window check in it: passed in about 61 minutes on 3 threads beside the engine's detailed route
 x33,2026-12-21,fea277c,ldpc_engine,signoff_logic,,,,,,,,signoff --only logic on e25's netlist (a temporary configuration naming 5_1_grt.odb; the detailed route changes no connection): size structure and crossings pass (the scan segments now end on clk_core flops); equiv and rtl fail on the 64 entry lockup latches (g_lockup[0]) whose D the stitch takes from the top's segment
 x34,2026-12-21,fea277c,ldpc_engine,signoff_equiv,,,,,,,,equiv and rtl on e25's netlist with the entry lockup latches' D held at 0 in [[inserted]] (u_test_clock_unit/*g_entry*/D): both pass 6 of 6; the hold is now in signoff/ldpc_engine.toml
+x35,2026-12-21,131b3d5,ldpc_engine,signoff_gatesim,,,,,,,,signoff --only gatesim on e25's netlist (temporary configuration naming 5_1_grt.odb): 22 of 22 runs pass on the synthesized and the placed-and-routed netlist from random power-up states
+x36,2026-12-21,131b3d5,ldpc_engine,signoff_layout,,,,,,,,signoff --only placement macros grid power ir on e25 (temporary configuration naming 5_1_grt.odb): placement grid and macros pass; power and ir cannot run before the detailed route (extraction found no routed net), so they are no result
+e26,2026-12-21,5dbf4a2,ldpc_engine,detail_route,,,,0 (global route),3532,4912,45316,engine detailed route of e25 run by hand with make's settings (make would first rerun the partition's detailed route after the change to flow/detail_route.tcl): ten passes 18791 7592 7383 4703 4311 4111 4055 3798 3702 3532 violations; 3 h 22 min on 14 threads; 20.4 GB peak
