@@ -47,8 +47,8 @@ from -133 ps to -30.5 ps before routing, and its incremental route was
 stopped in its second pass to free memory for the engine. The
 partition's figures below come from commit `380eb71` (runs p20a to
 p20c and sign-off run p20s) unless a row names run p19 (commit
-`4d85705`); the engine's from the runs a row names (commit `131b3d5`
-for e23 to e26 and x33 to x35).
+`4d85705`); the engine's from the runs a row names (runs e23 to e26 and x33 to x36
+with the flow and configuration as at commit `131b3d5`).
 
 ## Targets and results
 
