@@ -7,9 +7,9 @@ positions, one in each of four copies of the hardened partition `ldpc_part`.
 It runs layered offset min-sum at 1.125 GHz in ASAP7 and takes one 1,408-bit
 position every 116 cycles, about 13.7 Gb/s of coded data.
 
-![ldpc_engine after its first routed pass](runs/ldpc_engine_route_e21.png)
+![ldpc_engine routed on the partition's p20 views](runs/ldpc_engine_route_e26.png)
 
-`ldpc_engine` after its first routed pass (run e21): the four partitions,
+`ldpc_engine` finished on the partition's p20 views (runs e26, e27; the first pass, run e21, in `runs/ldpc_engine_route_e21.png`): the four partitions,
 the input memories and `llr_ingress` in the west column, `decision_egress`
 (red) in the east column, and the test clock unit, window control and
 lockup latches in the south strip. The finished partition of run p20, cells
@@ -54,8 +54,8 @@ with the flow and configuration as at commit `131b3d5`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -170.2 ps at SS on the flow's extraction of its first routed pass (TNS -24.3 ns), worst at the `llr_valid` and `llr_last` inputs | sign-off run p20s, run e22 |
-| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -56.8 ps at FF (flow) | sign-off run p20s, run e22 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -196.9 ps at SS on the flow's extraction of the rebuilt engine (TNS -9.05 ns; the first pass -170.2 ps, TNS -24.3 ns) | sign-off run p20s, run e27 |
+| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -25.6 ps at SS and -35.1 ps at FF (flow, rebuilt engine) | sign-off run p20s, run e27 |
 | Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset (they had judged registers at 0 ns, before reset, and failed every run from the second seed in p19); engine: all 22 runs pass on the synthesized netlist and on the netlist of its global route e25, which the detailed route leaves unchanged | sign-off run p20s, runs g01, x35 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass at both levels | `signoff --only bench`, commit 43a1edc |
