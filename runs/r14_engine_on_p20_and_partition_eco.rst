@@ -161,6 +161,12 @@ and trial x23 6,140 after two. After the fourth pass each pass removed
 only 100 to 400 markers in about 15 to 20 minutes, so more passes alone
 will not clear the engine; where the 3,532 markers lie was not read in
 this pass. The engine's whole sign-off run, flat timing, BIST and shift
-IR on this layout were not made before the pass ended; the scan shift
-simulation of the engine's netlist was started and had not finished
-building its model after 70 minutes.
+IR on this layout were not made before the pass ended. The scan shift
+simulation of the engine's netlist stopped when its Verilator build hit
+the script's time limit, beside the detailed route, and gave no result.
+The finish then wrote the hand-off files and the GDS (run e27), with the
+flow's figures on its own extraction:
+
+.. code-block:: text
+
+   FIGURE final wns_ps -196.9 tns_ps -9049.1 hold_SS_ps -25.6 hold_FF_ps -35.1 hold_tns_ps -242.8
