@@ -113,3 +113,4 @@ x35,2026-12-21,131b3d5,ldpc_engine,signoff_gatesim,,,,,,,,signoff --only gatesim
 x36,2026-12-21,131b3d5,ldpc_engine,signoff_layout,,,,,,,,signoff --only placement macros grid power ir on e25 (temporary configuration naming 5_1_grt.odb): placement grid and macros pass; power and ir cannot run before the detailed route (extraction found no routed net), so they are no result
 e26,2026-12-21,5dbf4a2,ldpc_engine,detail_route,,,,0 (global route),3532,4912,45316,engine detailed route of e25 run by hand with make's settings (make would first rerun the partition's detailed route after the change to flow/detail_route.tcl): ten passes 18791 7592 7383 4703 4311 4111 4055 3798 3702 3532 violations; 3 h 22 min on 14 threads; 20.4 GB peak
 e27,2026-12-21,5dbf4a2,ldpc_engine,final,-0.1969,-9.05,-0.0351,,3532 (router),4912,45316,engine finish of e26 run by hand with make's settings: fill hand-off files and GDS with the partition's GDS of p20c; flow figures on its own extraction WNS -196.9 ps at SS hold -25.6 ps at SS and -35.1 ps at FF; layout picture runs/ldpc_engine_route_e26.png
+x37,2026-12-21,131b3d5,ldpc_engine,scan_sim,,,,,,,,scan shift simulation of e25's netlist with p20c's partition netlist (scripts/scan_shift_sim.sh on 4 threads beside the detailed route): 64 chains 56629 flops 273258 bits to compare; the Verilator build stopped on the script's time limit; no result

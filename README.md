@@ -116,8 +116,8 @@ Open, each listed in `signoff/pending`:
   machine to itself.
 - The engine is rebuilt on p20's views (runs e23 to e26): its detailed
   route ends after ten passes with 3,532 violations (18,791 after the first; run e26, 3 h 22 min on 14 threads, 20.4 GB). Its whole sign-off run, flat timing, BIST, shift IR
-  and the scan simulation on the new layout are not done (the scan
-  simulation was started on its netlist).
+  and the scan simulation on the new layout are not done (a scan
+  simulation of its netlist stopped on its build's time limit, run x37).
 - make reruns the partition's detailed route once, since
   `flow/detail_route.tcl` changed after p20c (its routing commands did
   not); the engine's detailed route of this pass was run by hand with
