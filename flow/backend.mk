@@ -1,7 +1,7 @@
 # Clock tree, routing, closure ECO and hand-off files of both levels
 
-PART_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl
-ENGINE_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl $(PART_VIEWS_LIBS) $(PART_BUILD)/views/ldpc_part.lef
+PART_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ldpc_part/layer_rc.tcl
+ENGINE_BACKEND_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ldpc_engine/layer_rc.tcl $(PART_VIEWS_LIBS) $(PART_BUILD)/views/ldpc_part.lef
 PART_CLOCK_REPORTS := $(PART_BUILD)/reports/clock_SS.txt $(PART_BUILD)/reports/clock_FF.txt
 
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),4_1_cts,cts,$(PART_BUILD)/3_2_place.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl,$(PART_SDC_FILES)))
@@ -68,3 +68,15 @@ part-clock-report-wrong: $(PART_BUILD)/3_2_place.odb
 	@if $(call clock_report_command,$(PART_BUILD)/3_2_place.odb,SS,) > $(PART_BUILD)/reports/clock_wrong.txt 2>&1; then \
 	  echo "The clock report passed a database without a tree"; exit 1; fi
 	@grep "^FAIL: no clock tree" $(PART_BUILD)/reports/clock_wrong.txt
+
+# Wire resistance and capacitance of each layer, fitted to each level's
+# finished routes and their extraction (scripts/fit_layer_rc.py), which the
+# stages from the clock tree on read in place of the platform's values
+# (flow/corners.tcl). Not in the chain, since the finished levels come from
+# them: this rewrites the committed fits from the present finals, naming the
+# runs that made them (PART_RUN, ENGINE_RUN).
+.PHONY: layer-rc-fit
+layer-rc-fit:
+	@test -n "$(PART_RUN)" -a -n "$(ENGINE_RUN)" || { echo "Name the finished runs: PART_RUN=... ENGINE_RUN=..."; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/scripts/fit_layer_rc.py $(PART_BUILD)/final.def $(PART_BUILD)/final.spef $(PART_RUN) $(FLOW_DIR)/ldpc_part/layer_rc.tcl
+	$(PYTHON) $(FLOW_ROOT)/scripts/fit_layer_rc.py $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.spef $(ENGINE_RUN) $(FLOW_DIR)/ldpc_engine/layer_rc.tcl

@@ -34,6 +34,7 @@ proc load_corners {odb {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
+  layer_rc
   clock_wire_rc
   set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
   if {$tree_built} {
@@ -52,6 +53,17 @@ proc release_scan_enable {} {
     error "No clock gates found"
   }
   set_false_path -setup -from [get_ports scan_en] -to [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
+# The wire values of each layer as extracted from the level's last routed
+# database (scripts/fit_layer_rc.py), in place of the platform's correlation
+# values: on partition p20 the extraction gave 11 to 27% more capacitance
+# per um than those on the same routes, and the global route's repair read
+# the partition's setup about 55 ps better than the extracted wires.
+set corners_dir [file dirname [file normalize [info script]]]
+proc layer_rc {} {
+  global corners_dir level
+  source [file join $corners_dir $level layer_rc.tcl]
 }
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed

@@ -90,10 +90,17 @@ proc collect_tree_nets {root} {
 # 1 east) at height y, 1.5 um clear of the edge, in dbu. A branch buffer
 # draws a large current, and at the end of a row cut by the memory's halo,
 # up to a strap pitch from the nearest strap, it dropped 6.4 mV against the
-# partition's 4.2 mV (grid probe on run p17f).
+# partition's 4.2 mV (grid probe on run p17f). Only straps within 20 um
+# count: the engine has no M5 strap over a partition, and the decision
+# memories' pin edges face one, so their branch buffers went to the first
+# strap beyond it, 173 um from their clock pins (run e25), with the branch
+# wire across the partition (420 ps of slew at the pins, clocked 190 ps
+# ahead of their registers against the tree's 87.5 ps). Without a strap in
+# reach the buffer goes beside the edge and legalization finds its site.
 proc supply_strap_beside {y edge side} {
   set block [ord::get_db_block]
   set start [expr {$edge + $side * [um_block 1.5]}]
+  set reach [um_block 20.0]
   set best ""
   foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
@@ -101,7 +108,7 @@ proc supply_strap_beside {y edge side} {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {($x - $start) * $side < 0} {
+      if {($x - $start) * $side < 0 || abs($x - $start) > $reach} {
         continue
       }
       if {$best eq "" || abs($x - $start) < abs($best - $start)} {

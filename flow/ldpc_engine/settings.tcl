@@ -18,10 +18,16 @@ namespace eval ldpc_engine {
   variable core_margin 0.54
 
   # macros. A band along each memory's pin edge is kept free of cells, so
-  # that the router reaches the pins (run e21, as above).
+  # that the router reaches the pins (run e21, as above). Each input
+  # memory brings 512 signals out on M4 along 35 um of its edge; with a
+  # 3.24 um band, 3,300 of the 3,532 markers left by run e26's detailed
+  # route lay in the first 6 um of cells beside the band, between the two
+  # memories' pin groups (x 39 to 45 um, y 70 to 90 um), on M2 to M4 and
+  # on the memories' read data. A 10.8 um band gives those signals free
+  # M3 and M5 tracks to spread along the edge before they reach cells.
   variable macro_orientations {R0 MY}
   variable macro_halo 1.08
-  variable pin_edge_clearance 3.24
+  variable pin_edge_clearance 10.8
 
   # pins
   variable link_layers {M4 M6}
