@@ -160,9 +160,18 @@ if {$level eq "ldpc_part"} {
   }
 
   # input buffer memories in the west column, pin edges facing the partitions
+  # The first stands at the column's foot and the second at its head, below
+  # the bus corner: stacked, their 1,024 signals met in the rows between
+  # their pin groups, where run e26's detailed route left 3,300 of its
+  # 3,532 markers, and a wider band beside the pin edges left 8,352
+  # overflows at the global route (run e30).
   set buffers [instances_of fakeram7_64x256]
   set y [expr {$south + 2 * $halo}]
   foreach inst $buffers {
+    if {[setting input_memories_apart] && $inst eq [lindex $buffers end]} {
+      set height [block_um [[$inst getMaster] getHeight]]
+      set y [expr {floor(($die_height - [setting bus_depth] - 2 * $halo - $height) / $::y_step) * $::y_step}]
+    }
     place_at $inst [expr {2 * $halo}] $y MY
     set y [above_halo $inst $halo]
   }

@@ -19,15 +19,17 @@ namespace eval ldpc_engine {
 
   # macros. A band along each memory's pin edge is kept free of cells, so
   # that the router reaches the pins (run e21, as above). Each input
-  # memory brings 512 signals out on M4 along 35 um of its edge; with a
-  # 3.24 um band, 3,300 of the 3,532 markers left by run e26's detailed
-  # route lay in the first 6 um of cells beside the band, between the two
-  # memories' pin groups (x 39 to 45 um, y 70 to 90 um), on M2 to M4 and
-  # on the memories' read data. A 10.8 um band gives those signals free
-  # M3 and M5 tracks to spread along the edge before they reach cells.
+  # memory brings 512 signals out on M4 along 35 um of its edge. With the
+  # two stacked and a 3.24 um band, 3,300 of the 3,532 markers left by run
+  # e26's detailed route lay in the first 6 um of cells beside the band,
+  # between the two memories' pin groups (x 39 to 45 um, y 70 to 90 um).
+  # A 10.8 um band left 8,352 overflows at the global route, in the rows
+  # beside the lower memory (run e30), so the band is 3.24 um again and the
+  # input memories stand apart, at the foot and the head of the column.
   variable macro_orientations {R0 MY}
   variable macro_halo 1.08
-  variable pin_edge_clearance 10.8
+  variable pin_edge_clearance 3.24
+  variable input_memories_apart 1
 
   # pins
   variable link_layers {M4 M6}
