@@ -40,6 +40,10 @@ if {$level eq "ldpc_engine"} {
 # be read; flow/detail_route.tcl counts the overflow that is left. Each
 # extra iteration against overflow takes one to four minutes here.
 set congestion_report $build/reports/5_1_grt.congestion.rpt
+# The router writes no report when nothing overflows, so a report left by
+# an earlier run would be counted (run e35 gave the 8,352 overflows of run
+# e30's report while its own route had none).
+file delete -force $congestion_report
 proc route_incremental {body} {
   global_route -start_incremental
   uplevel 1 $body
