@@ -48,7 +48,7 @@ that covers the row and its result so far.
      - With 1 ns steps at TT, phase 4 rises 6.0 ns after phase 0 at SS and misses the next rising edge of phase 0.
      - serious
      - Delay line sized for 1.0 ns at TT; the return is captured on the falling edge of phase 0; ``clk_test`` has a 50% duty cycle.
-     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). On the partition's final netlist (run p17f) the timed load, capture and unload passes with SS and with FF cell delays (0 mismatches over 27,233 bits each, runs p17s and p17t). Shift timing of the routed engine through the partition's views (sign-off run s02): setup passes (+566 ps at SS, +1,620 ps at FF) and hold misses by 474 ps at SS and 360 ps at FF on the path from the reset synchronizer's flop, where a top scan segment ends, into its lockup latch. Flat shift timing on the finished layouts misses setup by 2.6 ns at SS from ``scan_en``, not yet read further (run record r11). The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
+     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). On the partition's final netlist (run p17f) the timed load, capture and unload passes with SS and with FF cell delays (0 mismatches over 27,233 bits each, runs p17s and p17t), and on run p20c's final netlist (runs t01 and t02, the same figures). Shift timing of the routed engine through the partition's views (sign-off run s02): setup passes (+566 ps at SS, +1,620 ps at FF) and hold misses by 474 ps at SS and 360 ps at FF on the path from the reset synchronizer's flop, where a top scan segment ends, into its lockup latch. The rebuilt engine's whole sign-off (run s05): shift setup misses by 80.5 ps at SS on the return path from ``u_part3``'s scan outputs and shift hold by 278.8 ps from the fabric reset synchronizer's first stage into the next scan flop. Flat shift timing on the finished layouts misses setup by 3.4 ns at SS from ``scan_en`` (run f02; 2.6 ns in run f01), not yet read further. The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
    * - 7
      - Delayed pulses are still in the line when ``scan_en`` changes, so some levels shift one bit more than others.
      - serious
@@ -132,8 +132,8 @@ that covers the row and its result so far.
    * - 23
      - The plan's 45 um west column leaves ``llr_ingress`` a 10 um strip beside the pin edges of its two 64x256 macros, and the 25 um east column stretches the egress (about 2,200 um2 with its 64-lane rotator) into paths 230 um long.
      - serious
-     - The west column is 84 um and the east column 60 um, which makes the engine about 857 x 268 um, and each engine memory keeps a 3.24 um band free of cells along its pin edge. The column was 70 um until the engine's first detailed route left 17,243 of its 26,295 markers beside the input memories' pins (run e21).
-     - Engine placement runs e04 to e14 (run record r06): every cell legal, WNS -20.7 ps at SS at global placement. Engine trials with the 84 um column (run record r12): every cell legal at placement and 11 overflows at global route against 66 in run e20 (x20); placed routability-driven, 6,140 detailed-route violations after two passes against 30,316 in run e21 (x23). The engine has not been rebuilt on this floorplan.
+     - The west column is 84 um and the east column 60 um, which makes the engine about 857 x 268 um, and each engine memory keeps a 3.24 um band free of cells along its pin edge. The column was 70 um until the engine's first detailed route left 17,243 of its 26,295 markers beside the input memories' pins (run e21). The two input memories stand apart, at the foot and the head of the column, since stacked they met their 1,024 signals between their pin groups (run e26).
+     - Engine placement runs e04 to e14 (run record r06): every cell legal, WNS -20.7 ps at SS at global placement. Engine trials with the 84 um column (run record r12): every cell legal at placement and 11 overflows at global route against 66 in run e20 (x20); placed routability-driven, 6,140 detailed-route violations after two passes against 30,316 in run e21 (x23). Rebuilt on the partition's p20 views (run record r15): no global-route overflow, and 3,532 violations after ten detailed-route passes (e26), 3,300 of them in 6 by 20 um between the stacked memories' pin groups; a 10.8 um band left 8,352 global-route overflows (e30); with the memories apart, placement WNS -145.5 ps and no overflow at the first global route (e33, e35). The engine has not been routed in detail with the memories apart.
    * - 24
      - ``window_ctrl``'s flush and the core reset reach the egress across the whole engine and then fan out to its synchronous resets: -797 ps at placement.
      - serious

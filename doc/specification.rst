@@ -583,7 +583,10 @@ could not be legalized, and the egress (about 2,200 um2 of logic, with its
 column. At 70 um the ingress logic crowded the pin edges of its memories,
 where the first detailed route left two thirds of its violations, so the
 column is 84 um and every engine memory keeps a 3.24 um band free of cells
-along its pin edge.
+along its pin edge. The two input memories stand apart, one at the foot of
+the column and one at its head below the bus corner: stacked, their 1,024
+signals met between their pin groups, where the engine's detailed route
+left 3,300 of its 3,532 violations.
 
 The register-file macros have a 50 ps hold time at every input in their
 typical-only Liberty. Their clock pins are fed about 50 ps before the

@@ -114,3 +114,14 @@ x36,2026-12-21,131b3d5,ldpc_engine,signoff_layout,,,,,,,,signoff --only placemen
 e26,2026-12-21,5dbf4a2,ldpc_engine,detail_route,,,,0 (global route),3532,4912,45316,engine detailed route of e25 run by hand with make's settings (make would first rerun the partition's detailed route after the change to flow/detail_route.tcl): ten passes 18791 7592 7383 4703 4311 4111 4055 3798 3702 3532 violations; 3 h 22 min on 14 threads; 20.4 GB peak
 e27,2026-12-21,5dbf4a2,ldpc_engine,final,-0.1969,-9.05,-0.0351,,3532 (router),4912,45316,engine finish of e26 run by hand with make's settings: fill hand-off files and GDS with the partition's GDS of p20c; flow figures on its own extraction WNS -196.9 ps at SS hold -25.6 ps at SS and -35.1 ps at FF; layout picture runs/ldpc_engine_route_e26.png
 x37,2026-12-21,131b3d5,ldpc_engine,scan_sim,,,,,,,,scan shift simulation of e25's netlist with p20c's partition netlist (scripts/scan_shift_sim.sh on 4 threads beside the detailed route): 64 chains 56629 flops 273258 bits to compare; the Verilator build stopped on the script's time limit; no result
+s05,2026-12-22,efcaa7f,ldpc_engine,signoff,-0.5959,,-0.2788,,3532 (router),4489.6,,whole sign-off of e27 with --record (3 h 17 min at -j 8): SIGNOFF FAIL with 21 checks passing (equiv rtl bench coverage mutants gatesim crossings grid placement macros parasitics corners power 608.9 mW constrained exceptions sdc size design structure lock goals); fails slack (func SS setup -595.9 ps from u_part3/scan_out into the falling-edge return flops; shift SS hold -278.8 ps) electrical (41 pins over 320 ps at SS; 2.237 ns at chain 40's entry latch D) clocks (port registers up to 459.8 ps from their mean; clock slew 89.3 ps at TT) ir (1.90% VDD 1.97% VSS against 1.8%) drc (router markers beside the input memories and 4894 M4.W.3 on the partition's VIA45 enclosures over its check memories) lvs (56 shorts in the hot spot) routing and levels; see r15
+f02,2026-12-22,abefb6e,both,flat_timing,-0.5955,-114.5,-0.0022,,,,,make flat-timing on engine e27 with four copies of p20c (all loaded drivers annotated): func SS setup -595.5 ps (partition check registers through scan_out into the return flops) hold -2.2 ps; func FF setup -260.5 ps hold -49.3 ps; shift SS setup -3435 ps hold -3632 ps (scan_en into the partitions' clock gates and scan flops); shift FF setup -277.7 hold -1741.6; capture SS setup +1218.7 hold -278.8 ps
+b01,2026-12-22,abefb6e,ldpc_engine,bist_netlist,,,,,,,,scripts/bist_netlist_sim.sh on e27's final netlist with four copies of p20c's (3 threads; 12 min): PASS on all 68 macros; with a stuck bit in every 64x64 and 64x28 macro and in every 64x256 macro the fail bits of every macro are set
+i01,2026-12-22,abefb6e,ldpc_part,shift_ir,,,,,,,,scripts/shift_ir.sh on p20c's final database fed at e27's M7 straps (2 threads; 25 min): 34.5 mW in shift; VDD 0.153% VSS 0.189% against 0.75% (estimate: typical-only memory models); its shift simulation compares with 0 mismatches
+e28,2026-12-22,efcaa7f+,ldpc_engine,global_place,-0.2503,-22.24,,,,4576,43324,engine floorplan to placement on p20's views with a 10.8 um band beside the memories' pin edges (7 threads): llr_ingress still packed at 73% of the bins beside the band near y 80 um
+e29,2026-12-22,abefb6e,ldpc_engine,cts,-0.1637,-6.99,-0.0041,,,4853,44899,engine tree on e28 with the fitted layer values and the memory branch buffers kept within 20 um of a strap: decision memories 48.4 and 58.6 ps ahead of their registers (e24: branch buffers 173 um away); partitions +22.7 to +35.9 ps about the engine's mean at SS after repair; 585 hold buffers
+e30,2026-12-22,abefb6e,ldpc_engine,global_route,-0.2264,-8.08,-0.0475,8352,,5142,46352,engine global route of e29: 8352 overflows in the rows beside the lower input memory (x 40 to 90 um y 40 to 80 um; e25 none); WNS -903.4 ps before repair; not routed further
+e33,2026-12-22,4d84daf,ldpc_engine,global_place,-0.1455,-3.80,,,,4635,43443,engine floorplan to placement with the input memories apart (foot and head of the west column) and the 3.24 um band (7 threads): llr_ingress at up to 56% of 7 um bins between y 60 and 140 um
+e34,2026-12-22,4d84daf,ldpc_engine,cts,-0.0717,-5.83,-0.0002,,,4902,44969,engine tree on e33: memories 47.8 to 56.8 ps ahead of their registers; partitions +21.9 to +33.6 ps about the engine's mean at SS and +36.6 to +57.7 at FF after repair (-3.4 to +8.3 at SS before it); 522 hold buffers
+t01,2026-12-22,abefb6e,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on p20c's final netlist with SS cell delays (delays from the placement estimate of the final database): 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 47 min in Icarus
+t02,2026-12-22,abefb6e,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on p20c's final netlist with FF cell delays (as t01): 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 46 min in Icarus

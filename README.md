@@ -23,40 +23,45 @@ synthesis on a new machine (run p20, run record r13), with a
 clock tree that balances the port registers, and routed to its GDS: its
 detailed route ends with no violation after 10 passes. Its sign-off run
 (p20s) passes DRC, LVS, equivalence, RTL match, crossings, gate-level
-simulation (all 22 runs, now that the bench holds the design's
-assertions off until reset), grid, macros, power, placement, corners,
-parasitics, routing, IR (0.47% VDD, 0.39% VSS against 0.6%), sdc,
-constrained and exceptions, and the port-register spread that failed in
-p19: 24 items pass. It fails setup by 126 ps at SS (859 endpoints,
-462 from link inputs over the whole height of both edges and 397 from
-registers; run record r14), one output by 32 ps, hold by up to
+simulation, grid, macros, power, placement, corners, parasitics,
+routing, IR (0.47% VDD, 0.39% VSS against 0.6%), sdc, constrained and
+exceptions: 24 items pass. It fails setup by 126 ps at SS (859
+endpoints, 462 from link inputs over the whole height of both edges and
+397 from registers; run record r14), one output by 32 ps, hold by up to
 32 ps on `bist_en` into `u_mbist`, the transition limit on 84 pins at SS
 and one capacitance, and the clock slew limit at one port register's
-clock pin (83.7 ps against 60 ps at TT). Its figures are recorded in
-`runs/signoff.csv`. The partition's views of p20 are written (run v02),
-and the engine was rebuilt on them with its new floorplan (wider west
-column, routability-driven placement, scan segments that end on
-core-clock flops; runs e23 to e26, run record r14): its global route
-leaves no overflow, and its detailed route ends after ten passes with 3,532 violations (18,791 after the first; run e26, 3 h 22 min on 14 threads, 20.4 GB). On its netlist
-sign-off's equivalence, RTL match, crossings, size, structure and
-gate-level simulation (22 of 22 runs) pass, with the entry lockup
-latches' D held in the functional comparison. The engine's whole
-sign-off run has not been made on this database. A closure ECO of the
-partition on extracted wires (trial x30) brought its own setup reading
-from -133 ps to -30.5 ps before routing, and its incremental route was
-stopped in its second pass to free memory for the engine. The
-partition's figures below come from commit `380eb71` (runs p20a to
-p20c and sign-off run p20s) unless a row names run p19 (commit
-`4d85705`); the engine's from the runs a row names (runs e23 to e26 and x33 to x36
-with the flow and configuration as at commit `131b3d5`).
+clock pin (83.7 ps against 60 ps at TT). The engine, rebuilt on the
+partition's views (runs e23 to e27), has had its first whole sign-off run
+(s05, run record r15): 21 checks pass, among them equivalence, RTL
+match, gate-level simulation, crossings, grid, placement, macros, power
+and the constraint checks; it fails setup by 596 ps at SS on the return
+path from `u_part3`'s scan outputs into the falling-edge return flops,
+hold, transition (2.2 ns on a lockup latch's D, whose top scan segment
+ends 580 um away), the port registers' clock spread, IR (1.90% and 1.97%
+against 1.8%), and routing, DRC and LVS on the 3,532 detailed-route
+violations left beside the input memories. Flat timing, BIST on all 68
+macros (passes) and the partition's shift IR (0.153% and 0.189% against
+0.75%) were run on these finished layouts (runs f02, b01, i01). Two
+engine floorplan trials followed: a wider band beside the memories' pin
+edges left 8,352 global-route overflows (run e30), and the input
+memories set apart, at the foot and the head of the west column, give
+placement WNS -145.5 ps and a tree at -71.7 ps (runs e33, e34; GLOBAL_ROUTE_E35).
+The flow's stages from the clock tree on now estimate wires with layer
+values fitted to each level's extraction (the partition's extraction has
+21% more capacitance than the platform's values on the same routes); the
+partition has not been rebuilt with them. The partition's figures below
+come from commit `380eb71` (runs p20a to p20c and sign-off run p20s)
+unless a row names run p19 (commit `4d85705`); the engine's from the
+runs a row names (e23 to e27 and s05 with the flow and configuration as
+at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 on at `4d84daf`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -196.9 ps at SS on the flow's extraction of the rebuilt engine (TNS -9.05 ns; the first pass -170.2 ps, TNS -24.3 ns) | sign-off run p20s, run e27 |
-| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -25.6 ps at SS and -35.1 ps at FF (flow, rebuilt engine) | sign-off run p20s, run e27 |
-| Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset (they had judged registers at 0 ns, before reset, and failed every run from the second seed in p19); engine: all 22 runs pass on the synthesized netlist and on the netlist of its global route e25, which the detailed route leaves unchanged | sign-off run p20s, runs g01, x35 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -595.9 ps in func at SS from `u_part3/scan_out[47]` into the falling-edge return flop (805 of 10,602 endpoints), -234.6 ps at FF from a lockup latch into `u_part0` | sign-off runs p20s, s05 |
+| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -37.7 ps at SS and -51.3 ps at FF in func (`scan_in[62]`, `llr_last`), -278.8 ps in shift at SS (a reset synchronizer's first stage into the next scan flop), output hold -60.3 ps in shift on `ahb_hrdata[5]` | sign-off runs p20s, s05 |
+| Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset; engine: all 22 runs pass on the synthesized and the final netlist of e27 | sign-off runs p20s, s05 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass at both levels | `signoff --only bench`, commit 43a1edc |
 | Coverage | 90% of lines and branches | engine 100% lines, 99.4% branches; partition 100%, 99.6% | `signoff --only coverage`, commit 7b9a1c4 |
@@ -70,14 +75,15 @@ with the flow and configuration as at commit `131b3d5`).
 | Size | about 128,000 cells, 68 macros | 4 x 93,321 + 43,168 cells placed, 68 macros; 4 x 101,712 + 45,316 routed | runs p20, e23, e25 |
 | Partition clock tree | memories about 50 ps ahead of their registers; port registers within 5% of the period (44.4 ps) of their mean | p19: memories 30.0 to 85.8 ps ahead at SS (mean 55.0 ps), register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires, 5,760 hold buffers, port registers 71.0 ps from their mean in sign-off; p20a: memories 28.8 to 67.1 ps ahead (mean 46.6 ps), port registers -22.5 to +24.1 ps about their mean at SS and -17.2 to +21.2 ps at FF on placement parasitics, 5,349 hold buffers; on the finished layout sign-off's port-register spread passes at every corner, and its clock slew fails at one pin (83.7 ps against 60 ps at TT) | runs p19, p20a, sign-off run p20s, `make part-clock-report` (run p19) |
 | Partition routing | M1 to M6, no violation | p19: 197 overflows at global route, above the check memories' corners, no violation after 12 detailed-route passes (74 minutes, 36 GB), sign-off LVS passes; p20b: 293 overflows at global route (170 over the west check memory's north edge), 0 violations after 10 detailed-route passes (48,993, 11,731, 10,268, 1,058, 297, 106, 29, 8, 8, 0; 127 minutes on 12 threads, 35.4 GB peak) | runs p19, p20b, p20c |
-| Engine clock tree | balanced against the partitions' insertion delay from their views | on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF; engine mean latency 1028 ps at SS; memories 50.5 to 87.5 ps ahead of their registers | run e24 |
-| Engine routing | M1 to M7, no violation | no overflow at global route (WNS -108.6 ps, hold -68.4 ps at FF); detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB peak); the first pass's floorplan had left 23,289 after four | runs e25, e26 |
-| Engine sign-off | SIGNOFF PASS | not run in full; on the rebuilt engine's netlist (e25) equivalence, RTL match, crossings, size, structure and gate-level simulation pass, and placement, grid and macros pass on its placement (power and IR need the routed database); the first pass's database had failed setup by 0.898 ns at SS, hold, transition, clocks, equivalence and crossings (runs s01, s02) | runs x33 to x36 |
-| Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.162% (VDD) and 0.172% (VSS) on its finished database fed at the routed engine's straps; engine 0.86% on a placed database (estimates, typical-only memory models) | `scripts/shift_ir.sh`, runs p19i and e16 |
-| Flat timing | no negative slack in func, shift and capture at SS and FF | on the finished layouts: func SS setup -871.3 ps (scan_in into AHB scan inputs under the bound between the clocks), -307.9 ps on `llr_ingress` into `u_part0`'s link, hold -131.0 ps; shift setup -2.6 ns at SS from `scan_en`, hold -2.6 ns; capture setup passes, hold -474 ps at SS | `scripts/flat_timing.sh`, run f01 (engine e22, partition p17f) |
-| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.47% (VDD), 0.39% (VSS) (sign-off run p20s; 0.474% and 0.393% in p19); engine 1.62% (VDD), 1.48% (VSS) fed at its bumps (estimates, typical-only memory models) | sign-off runs p20s, s02 |
-| Transition | 320 ps | partition 84 pins over at SS (worst 626 ps at `u_west/g_quarter[2].units[79]`), 30 at TT and 27 at FF, and one output 0.5 fF over its capacitance | sign-off run p20s |
-| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC and LVS pass | sign-off run p20s |
+| Engine clock tree | balanced against the partitions' insertion delay from their views | on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF (e24); with the input memories apart, -3.4 to +8.3 ps at SS before the tree stage's repair and +21.9 to +33.6 ps after it (e34); memories 47.8 to 56.8 ps ahead of their registers (e34; e24 50.5 to 87.5 ps, and 190 ps for the decision memories in e27's final timing, whose branch buffers stood 173 um away); sign-off: port registers up to 459.8 ps from their mean (115 of 345 over 44.4 ps), clock slew 89.3 ps at TT | runs e24, e34, sign-off run s05 |
+| Engine routing | M1 to M7, no violation | e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: ENGINE_ROUTING_E35 | runs e25, e26, e30, e35 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on e27 (21 checks pass; slack, electrical, clocks, IR, routing, DRC, LVS and levels fail; 3 h 17 min at -j 8) | sign-off run s05 |
+| Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.153% (VDD) and 0.189% (VSS) on p20c fed at e27's M7 straps (34.5 mW in shift); engine 0.86% on a placed database (estimates, typical-only memory models); the engine's run on its finished layout was not made | `scripts/shift_ir.sh`, runs i01 and e16 |
+| Flat timing | no negative slack in func, shift and capture at SS and FF | engine e27 with p20c: func setup -595.5 ps at SS (into the return flops), -260.5 ps at FF, hold -2.2 ps at SS and -49.3 ps at FF; shift setup -3.4 ns and hold -3.6 ns at SS from `scan_en`; capture setup passes, hold -278.8 ps at SS | `make flat-timing`, run f02 |
+| Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on e27's netlist with four copies of p20c's; a stuck bit in every macro of each kind sets every macro's fail bit | `scripts/bist_netlist_sim.sh`, run b01 |
+| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.47% (VDD), 0.39% (VSS); engine 1.90% (VDD, at a decision memory) and 1.97% (VSS, between the stacked input memories) on e27 (estimates, typical-only memory models) | sign-off runs p20s, s05 |
+| Transition | 320 ps | partition 84 pins over at SS (worst 626 ps at `u_west/g_quarter[2].units[79]`), 30 at TT and 27 at FF, and one output 0.5 fF over its capacitance; engine 41 pins over at SS (worst 2.237 ns at a lockup latch's D), `clk_test` without a port buffer | sign-off runs p20s, s05 |
+| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC and LVS pass; engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot | sign-off runs p20s, s05 |
 
 ## Status
 
@@ -114,14 +120,24 @@ Open, each listed in `signoff/pending`:
   nets not yet annotated, and its incremental route's first pass took 69
   minutes on 3 threads (35 GB) with 31,231 violations; it needs the
   machine to itself.
-- The engine is rebuilt on p20's views (runs e23 to e26): its detailed
-  route ends after ten passes with 3,532 violations (18,791 after the first; run e26, 3 h 22 min on 14 threads, 20.4 GB). Its whole sign-off run, flat timing, BIST, shift IR
-  and the scan simulation on the new layout are not done (a scan
-  simulation of its netlist stopped on its build's time limit, run x37).
-- make reruns the partition's detailed route once, since
-  `flow/detail_route.tcl` changed after p20c (its routing commands did
-  not); the engine's detailed route of this pass was run by hand with
-  make's settings, so make also reruns it.
+- The engine (e27) fails its whole sign-off (run s05): the return path
+  from `u_part3`'s scan outputs into the falling-edge return flops misses
+  setup in func by 596 ps; the top scan segments of some chains end on
+  flops in the east column while their entry lockup latches stand beside
+  `u_part0`, so those D nets cross the die (2.2 ns of transition); the
+  port registers' clocks spread up to 460 ps from their mean; hold misses
+  in func and shift; IR is 1.90% and 1.97% against 1.8%; and routing,
+  DRC and LVS fail on the detailed route's 3,532 violations beside the
+  input memories. Its DRC also reports 4,894 M4.W.3 markers at the
+  partition's own grid vias over its check memories, which the
+  partition's own run does not. The input memories now stand apart
+  (runs e33 to e35); the engine has not been routed in detail with them.
+- The engine's scan simulation and shift IR on its finished layout were
+  not run (the placement of this pass rewrote its chain file).
+- The partition is to be rebuilt from its clock tree with the fitted
+  layer values, so make reruns it from that stage (and its macro
+  placement stage, whose script changed for the engine only); the
+  engine's detailed route and finish of e26 and e27 were run by hand.
 - The engine's `scan_in` budget counts from a register's clock arrival,
   which the bound between the clocks does not take back; sign-off refuses
   taking scan_in as asynchronous in func.
@@ -136,10 +152,11 @@ the BIST run on the netlists (`make scan-sim-part`, `scan-sim-engine`,
 `engine-check`), each refusing a bad input (`scan-sim-part-fail`,
 `bist-netlist-fail`, `shift-ir-fail`, `flat-timing-fail`,
 `part-check-wrong`; the engine check's segment-end verdict fails on run
-e18's placement, run record r12). On the finished partition of run p19
-the shift simulation that feeds shift IR passes with 0 mismatches; the
-load, capture and unload runs and BIST were last run on run p17f's
-netlist (runs p17s, p17t). `make -k signoff` runs both levels' whole
+e18's placement, run record r12). On the finished partition of run p20c
+the load, capture and unload pass with SS and with FF cell delays (runs
+t01, t02) and the shift simulation that feeds shift IR passes (run i01);
+BIST passes on the engine's final netlist e27 with four copies of p20c's
+(run b01). `make -k signoff` runs both levels' whole
 sign-off and these checks on finished layouts.
 
 ## Building and testing
