@@ -111,6 +111,15 @@ head of the west column, below the bus corner (y 168.48 um):
    route           and -37.6 ps after (TNS -2.87 ns), hold -11.2 ps at FF, 478 hold
                    buffers, 45,661 cells
 
+The detailed route of e35 (e36, through make, 12 threads) was started at
+the end of this pass and was still running when this record was written:
+
+.. code-block:: text
+
+   passes     1        2       3
+   e36        13,205   3,326   2,324   (about 20 min a pass)
+   e26        18,791   7,592   7,383   (ten passes ended at 3,532)
+
 The first e35 printed "FIGURE grt overflow 8352": with no overflow the
 router writes no congestion report, and the stage counted the report that
 e30 had left. The stage now removes an earlier report before routing

@@ -125,3 +125,6 @@ e33,2026-12-22,4d84daf,ldpc_engine,global_place,-0.1455,-3.80,,,,4635,43443,engi
 e34,2026-12-22,4d84daf,ldpc_engine,cts,-0.0717,-5.83,-0.0002,,,4902,44969,engine tree on e33: memories 47.8 to 56.8 ps ahead of their registers; partitions +21.9 to +33.6 ps about the engine's mean at SS and +36.6 to +57.7 at FF after repair (-3.4 to +8.3 at SS before it); 522 hold buffers
 t01,2026-12-22,abefb6e,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on p20c's final netlist with SS cell delays (delays from the placement estimate of the final database): 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 47 min in Icarus
 t02,2026-12-22,abefb6e,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on p20c's final netlist with FF cell delays (as t01): 0 mismatches over 27233 compared bits; capture left 0 unknown of 13343 bits; 46 min in Icarus
+e35,2026-12-22,628f6ec,ldpc_engine,global_route,-0.0376,-2.87,-0.0112,0,,5026,45661,engine global route of e34 (7 threads): no overflow; WNS -281.3 ps before repair and -37.6 ps after; 478 hold buffers; a first run at 4d84daf printed 8352 overflows from e30's stale congestion report (its own congestion table 0) and the stage now removes an earlier report before routing; the rerun gave the same figures; layout picture of e33's placement runs/ldpc_engine_place_e33.png
+c09,2026-12-22,4d84daf,both,ci,,,,,,,,clean-clone .ci/run (make test) at 3 threads beside the engine's global route: passed in about 48 minutes; later commits change flow/global_route.tcl (a stage that make test does not run) and documents
+e36,2026-12-22,628f6ec,ldpc_engine,detail_route,,,,0 (global route),2324 after three passes,5026,45661,engine detailed route of e35 through make with the partition's route and finish held (make -o; 12 threads): 13205 3326 2324 violations after its first three passes (e26: 18791 7592 7383); still running at the end of this pass at low priority; its result is not in this record

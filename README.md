@@ -45,7 +45,7 @@ macros (passes) and the partition's shift IR (0.153% and 0.189% against
 engine floorplan trials followed: a wider band beside the memories' pin
 edges left 8,352 global-route overflows (run e30), and the input
 memories set apart, at the foot and the head of the west column, give
-placement WNS -145.5 ps and a tree at -71.7 ps (runs e33, e34; GLOBAL_ROUTE_E35).
+placement WNS -145.5 ps, a tree at -71.7 ps and a global route with no overflow at -37.6 ps (runs e33 to e35; placement in `runs/ldpc_engine_place_e33.png`).
 The flow's stages from the clock tree on now estimate wires with layer
 values fitted to each level's extraction (the partition's extraction has
 21% more capacitance than the platform's values on the same routes); the
@@ -76,7 +76,7 @@ at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 on at `4d84daf`).
 | Partition clock tree | memories about 50 ps ahead of their registers; port registers within 5% of the period (44.4 ps) of their mean | p19: memories 30.0 to 85.8 ps ahead at SS (mean 55.0 ps), register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires, 5,760 hold buffers, port registers 71.0 ps from their mean in sign-off; p20a: memories 28.8 to 67.1 ps ahead (mean 46.6 ps), port registers -22.5 to +24.1 ps about their mean at SS and -17.2 to +21.2 ps at FF on placement parasitics, 5,349 hold buffers; on the finished layout sign-off's port-register spread passes at every corner, and its clock slew fails at one pin (83.7 ps against 60 ps at TT) | runs p19, p20a, sign-off run p20s, `make part-clock-report` (run p19) |
 | Partition routing | M1 to M6, no violation | p19: 197 overflows at global route, above the check memories' corners, no violation after 12 detailed-route passes (74 minutes, 36 GB), sign-off LVS passes; p20b: 293 overflows at global route (170 over the west check memory's north edge), 0 violations after 10 detailed-route passes (48,993, 11,731, 10,268, 1,058, 297, 106, 29, 8, 8, 0; 127 minutes on 12 threads, 35.4 GB peak) | runs p19, p20b, p20c |
 | Engine clock tree | balanced against the partitions' insertion delay from their views | on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF (e24); with the input memories apart, -3.4 to +8.3 ps at SS before the tree stage's repair and +21.9 to +33.6 ps after it (e34); memories 47.8 to 56.8 ps ahead of their registers (e34; e24 50.5 to 87.5 ps, and 190 ps for the decision memories in e27's final timing, whose branch buffers stood 173 um away); sign-off: port registers up to 459.8 ps from their mean (115 of 345 over 44.4 ps), clock slew 89.3 ps at TT | runs e24, e34, sign-off run s05 |
-| Engine routing | M1 to M7, no violation | e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: ENGINE_ROUTING_E35 | runs e25, e26, e30, e35 |
+| Engine routing | M1 to M7, no violation | e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: no overflow at global route (WNS -37.6 ps after repair), and a detailed route (e36, 12 threads) at 13,205, 3,326 and 2,324 violations after its first three passes (e26: 18,791, 7,592, 7,383), still running when this record was written | runs e25, e26, e30, e35, e36 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on e27 (21 checks pass; slack, electrical, clocks, IR, routing, DRC, LVS and levels fail; 3 h 17 min at -j 8) | sign-off run s05 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.153% (VDD) and 0.189% (VSS) on p20c fed at e27's M7 straps (34.5 mW in shift); engine 0.86% on a placed database (estimates, typical-only memory models); the engine's run on its finished layout was not made | `scripts/shift_ir.sh`, runs i01 and e16 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | engine e27 with p20c: func setup -595.5 ps at SS (into the return flops), -260.5 ps at FF, hold -2.2 ps at SS and -49.3 ps at FF; shift setup -3.4 ns and hold -3.6 ns at SS from `scan_en`; capture setup passes, hold -278.8 ps at SS | `make flat-timing`, run f02 |
@@ -131,7 +131,9 @@ Open, each listed in `signoff/pending`:
   input memories. Its DRC also reports 4,894 M4.W.3 markers at the
   partition's own grid vias over its check memories, which the
   partition's own run does not. The input memories now stand apart
-  (runs e33 to e35); the engine has not been routed in detail with them.
+  (runs e33 to e35); their detailed route (e36) had 2,324 violations
+  after three passes when this record was written, and its finish and
+  sign-off are not made.
 - The engine's scan simulation and shift IR on its finished layout were
   not run (the placement of this pass rewrote its chain file).
 - The partition is to be rebuilt from its clock tree with the fitted
