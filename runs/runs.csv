@@ -128,3 +128,5 @@ t02,2026-12-22,abefb6e,ldpc_part,scan_sim_timed,,,,,,,,load capture unload on p2
 e35,2026-12-22,628f6ec,ldpc_engine,global_route,-0.0376,-2.87,-0.0112,0,,5026,45661,engine global route of e34 (7 threads): no overflow; WNS -281.3 ps before repair and -37.6 ps after; 478 hold buffers; a first run at 4d84daf printed 8352 overflows from e30's stale congestion report (its own congestion table 0) and the stage now removes an earlier report before routing; the rerun gave the same figures; layout picture of e33's placement runs/ldpc_engine_place_e33.png
 c09,2026-12-22,4d84daf,both,ci,,,,,,,,clean-clone .ci/run (make test) at 3 threads beside the engine's global route: passed in about 48 minutes; later commits change flow/global_route.tcl (a stage that make test does not run) and documents
 e36,2026-12-22,628f6ec,ldpc_engine,detail_route,,,,0 (global route),2324 after three passes,5026,45661,engine detailed route of e35 through make with the partition's route and finish held (make -o; 12 threads): 13205 3326 2324 violations after its first three passes (e26: 18791 7592 7383); still running at the end of this pass at low priority; its result is not in this record
+x38,2026-12-22,efcaa7f+,ldpc_engine,cts,,,,,,,,engine tree stage of e28 started by make with the makefile before the fitted layer values were named as inputs; stopped by hand at its start and run again (e29) so that its signature counts flow/ldpc_engine/layer_rc.tcl; no result
+x39,2026-12-22,abefb6e+,ldpc_engine,macro_place,,,,,,,,first macro placement with the input memories apart: refused (ODB-0359) since the second memory was moved after it had been placed FIRM; the position is now chosen before placing (e33)

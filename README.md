@@ -53,7 +53,7 @@ partition has not been rebuilt with them. The partition's figures below
 come from commit `380eb71` (runs p20a to p20c and sign-off run p20s)
 unless a row names run p19 (commit `4d85705`); the engine's from the
 runs a row names (e23 to e27 and s05 with the flow and configuration as
-at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 on at `4d84daf`).
+at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 and e34 at `4d84daf`; e35 and e36 at `628f6ec`).
 
 ## Targets and results
 
