@@ -61,9 +61,14 @@ proc release_scan_enable {} {
 # per um than those on the same routes, and the global route's repair read
 # the partition's setup about 55 ps better than the extracted wires.
 set corners_dir [file dirname [file normalize [info script]]]
+# The placement estimate (estimate_parasitics -placement) takes one value
+# for every signal wire: the platform's 0.173 fF/um against 0.206 fF/um on
+# average over the fitted M2 to M5 (partition p20c), so it too takes the
+# fitted layers' average.
 proc layer_rc {} {
   global corners_dir level
   source [file join $corners_dir $level layer_rc.tcl]
+  set_wire_rc -signal -layers {M2 M3 M4 M5}
 }
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
