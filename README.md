@@ -111,7 +111,15 @@ Open, each listed in `signoff/pending`:
   (83.7 ps against 60 ps at TT). The port registers' spread now passes.
   The global route's repair reads these paths about 55 ps better than the
   extracted wires do (run record r14), which the closure ECO is to take
-  back.
+  back. Since `8f02b91` placement and every later stage read the fitted
+  wire values (`flow/*/layer_rc.tcl`); the partition rebuilt so (runs p21a
+  to p21c, a new machine, the build folder gone) places at -0.1 ps and
+  routes globally with 190 overflows (p20b 293) at -56.8 ps after repair
+  on those values (p20b -72.3 ps on the platform's), with hold left at
+  -39.1 ps SS on service inputs (`rst_n`, `bist_en`, `ctl_decode`,
+  `ctl_shift`) into their first registers, which the hold repair does not
+  mend. Its detailed route, finish and sign-off were not run in that pass,
+  so p20s's figures stand.
 - The partition's closure ECO (`flow/eco.tcl`: clock buffers among the
   slow port registers, transition, setup and hold repair on extracted
   wires, incremental route) has not yet routed to the end (runs x06 to
