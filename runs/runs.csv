@@ -133,3 +133,4 @@ x39,2026-12-22,abefb6e+,ldpc_engine,macro_place,,,,,,,,first macro placement wit
 p21a,2026-12-22,8f02b91,ldpc_part,global_place,-0.0001,-0.0001,,not routed,,12395,94536,rebuild from synthesis on a new machine (the build folder was gone); placement reads the fitted wire values (layer RC and the signal estimate from the fitted M2 to M5 average; 0.206 fF/um against 0.173): WNS -0.1 ps at SS on placement parasitics; 13343 scan flops in 64 chains of 208 to 209
 p21b,2026-12-22,8f02b91,ldpc_part,cts,-0.0066,-0.0523,-0.0276,,,13423,102019,tree of p21a: before repair WNS -66.7 ps and hold -65.0 ps SS; after it WNS -6.6 ps (TNS -52.3 ps) and hold -27.6 ps SS / -21.2 ps FF; memories 27.9 to 65.7 ps ahead of the register tree; port registers' clock -14.8 to +30.4 ps about their mean of 411.2 ps; 5145 hold buffers
 p21c,2026-12-22,8f02b91,ldpc_part,global_route,-0.0568,-0.2365,-0.0391,190,,13551,102902,global route of p21b with the fitted wire values: 190 overflows (p20b 293); WNS -314.1 ps before repair and -56.8 ps after (TNS -236.5 ps; p20b -72.3 ps and -6.63 ns on the platform's values, which read about 55 ps optimistic), worst west_in_data[65] into u_west/west_out_data[60]; hold after repair -39.1 ps SS and -25.5 ps FF, all from service inputs into their first registers (rst_n into pipeline_rst_n -39.1 ps: the port buffer drives 17 loads and the register's clock arrives 76 ps after the mean that the input delay counts from; bist_en -12.3, ctl_decode -9.8, ctl_shift -6.3 ps), which the hold repair left; 5533 hold buffers; its detailed route was stopped after 8 minutes since it could not end (2 h) and be signed off within this pass
+c10,2026-12-22,8f02b91,both,ci,,,,,,,,clean-clone make test at 3 threads passed in 56 minutes (partly beside the partition's global route), with the placement that reads the fitted wire values
