@@ -2,13 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
-
 source [file join [file dirname [info script]] corners.tcl]
 
 load_stage $build/3_1_scan.odb
-# Placement's repair reads the fitted wire values too: with the platform's,
-# link inputs' nets of 65 fF read as met and ended at 551 ps of slew
-# (partition p20c).
+# Placement's repair reads the fitted wire values too: the platform's give
+# about a fifth less capacitance than the partition's extraction (p20c).
 layer_rc
 set block [ord::get_db_block]
 
