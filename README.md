@@ -119,7 +119,7 @@ Open, each listed in `signoff/pending`:
   -39.1 ps SS on service inputs (`rst_n`, `bist_en`, `ctl_decode`,
   `ctl_shift`) into their first registers, which the hold repair does not
   mend. Its detailed route, finish and sign-off were not run in that pass,
-  so p20s's figures stand.
+  so p20s's figures stand (run record r16).
 - The partition's closure ECO (`flow/eco.tcl`: clock buffers among the
   slow port registers, transition, setup and hold repair on extracted
   wires, incremental route) has not yet routed to the end (runs x06 to
