@@ -140,8 +140,8 @@ Open, each listed in `signoff/pending`:
   partition's own grid vias over its check memories, which the
   partition's own run does not. The input memories now stand apart
   (runs e33 to e35); their detailed route (e36) had 2,324 violations
-  after three passes when this record was written, and its finish and
-  sign-off are not made.
+  after three passes and was lost, unfinished, with the build folder on
+  a new machine; no finish or sign-off of that floorplan exists.
 - The engine's scan simulation and shift IR on its finished layout were
   not run (the placement of this pass rewrote its chain file).
 - The partition is to be rebuilt from its clock tree with the fitted
