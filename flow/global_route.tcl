@@ -36,13 +36,15 @@ foreach net [$block getNets] {
 # hold from its port (run p21c: rst_n into pipeline_rst_n -39.1 ps at SS,
 # its clock 76 ps after the mean; bist_en, ctl_decode and ctl_shift -6 to
 # -12 ps), and repair_timing -hold left these endpoints in place. A delay
-# cell goes on the register's own D pin, one a round, while the endpoint
-# keeps min_setup ps of setup slack at SS.
+# cell goes on the register's own D pin, one a round, where the endpoint
+# has min_setup ps of setup slack at SS.
 proc mend_input_hold {margin min_setup} {
-  set block [ord::get_db_block]
   set count 0
   for {set round 0} {$round < 4} {incr round} {
-    # Names first: a path found before the netlist changes is stale after.
+    # Every timing query comes before the netlist changes: a path found
+    # before is stale after, and a query inside the incremental route makes
+    # the estimator route the new nets without leave to overflow
+    # (GRT-0232, then EST-0104).
     set found {}
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack] {
@@ -51,34 +53,35 @@ proc mend_input_hold {margin min_setup} {
         lappend found [list $start [get_full_name [get_property $path endpoint]] [get_property $path slack]]
       }
     }
-    set mended 0
+    set chosen {}
+    foreach entry $found {
+      lassign $entry start end_name slack
+      set end [get_pins $end_name]
+      set setup_slack [get_property [lindex [find_timing_paths -path_delay max -to $end -scenes SS] 0] slack]
+      if {$setup_slack < $min_setup} {
+        puts [format "input hold: %s -> %s left at %.1f ps, setup slack %.1f ps" $start $end_name \
+          $slack $setup_slack]
+        continue
+      }
+      set iterm [lindex [sta::sta_to_db_pin $end] 0]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend chosen [list $end_name [get_full_name [get_nets -of_objects $end]] $x $y]
+      puts [format "input hold: %s -> %s at %.1f ps, setup slack %.1f ps: delay cell input_hold_%d" \
+        $start $end_name $slack $setup_slack [expr {$count + [llength $chosen] - 1}]]
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
     route_incremental {
-      foreach entry $found {
-        lassign $entry start end_name slack
-        set end [get_pins $end_name]
-        set setup_path [lindex [find_timing_paths -path_delay max -to $end -scenes SS] 0]
-        set setup_slack [get_property $setup_path slack]
-        if {$setup_slack < $min_setup} {
-          puts [format "input hold: %s -> %s left at %.1f ps, setup slack %.1f ps" $start $end_name \
-            $slack $setup_slack]
-          continue
-        }
-        set iterm [lindex [sta::sta_to_db_pin $end] 0]
-        set inst [$iterm getInst]
-        lassign [$inst getLocation] x y
+      foreach entry $chosen {
+        lassign $entry end_name net x y
         set name input_hold_$count
-        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $end]] \
-          -load_pins [list $end_name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net $net -load_pins [list $end_name] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name $name -net_name ${name}_net
-        puts [format "input hold: %s -> %s at %.1f ps, setup slack %.1f ps: delay cell %s" $start $end_name \
-          $slack $setup_slack $name]
         incr count
-        incr mended
       }
       legalize grt_input_hold
-    }
-    if {$mended == 0} {
-      break
     }
     estimate_parasitics -global_routing
   }
@@ -120,7 +123,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 25
 with_hold_cells {
   repair_timing -hold -hold_margin 10
-  mend_input_hold 10 100
+  mend_input_hold 10 50
 }
 join_fences
 route_incremental {
