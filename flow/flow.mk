@@ -109,7 +109,7 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_2_macros,macro_place,$(
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_3_pins,pin_place,$(ENGINE_BUILD)/2_2_macros.odb,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),2_4_grid,power_grid,$(ENGINE_BUILD)/2_3_pins.odb,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_1_scan,scan_insert,$(ENGINE_BUILD)/2_4_grid.odb $(FLOW_ROOT)/rtl/ldpc_pkg.sv $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(ENGINE_BUILD)/3_1_scan.odb $(FLOW_DIR)/scan_chains.tcl $(PART_VIEWS_LIBS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ldpc_engine/layer_rc.tcl,$(ENGINE_SDC_FILES)))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),3_2_place,global_place,$(ENGINE_BUILD)/3_1_scan.odb $(FLOW_DIR)/scan_chains.tcl $(PART_VIEWS_LIBS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ldpc_engine/layer_rc.tcl $(FLOW_DIR)/ldpc_engine/scan_ends.tcl,$(ENGINE_SDC_FILES)))
 include $(FLOW_DIR)/backend.mk
 
 # Partition views for the engine, one corner a session. They come from the

@@ -18,6 +18,13 @@ set_global_routing_layer_adjustment [setting min_routing_layer]-[setting max_rou
 # The registers behind the link outputs stand beside their pins: placed by
 # their fan-in, they were 40 to 100 um away and missed the port budget.
 set held [place_port_registers [setting port_registers]]
+# The engine holds its scan chains' lockup latches and return flops beside
+# the partitions' scan pins.
+set scan_ends [file join [file dirname [info script]] $level scan_ends.tcl]
+if {[file exists $scan_ends]} {
+  source $scan_ends
+  set held [concat $held [hold_scan_ends]]
+}
 
 # place
 set options [list -density [setting place_density]]
@@ -34,6 +41,9 @@ release_fences
 # Stitch the chains again from the placed flops, so that each chain's ends
 # lie beside the scan pins
 restitch_chains $build/scan/chains.txt
+if {[file exists $scan_ends]} {
+  order_top_segments $build/scan/chains.txt
+}
 
 # release the control trees built at the scan stage
 foreach net [$block getNets] {

@@ -115,6 +115,18 @@ if {$level eq "ldpc_part"} {
   set_io_pin_constraint -pin_names $west -region left:*
   set_io_pin_constraint -pin_names $east -region right:*
   set_io_pin_constraint -pin_names $north -region top:0-[setting west_column]
+  # The chains' return flops stand beside u_part3's scan_out pins
+  # (flow/ldpc_engine/scan_ends.tcl), and scan_out leaves them on the falling
+  # edge with half a cycle less the output budget: from the middle of the
+  # south edge their placement missed it by 85 ps (run e37a). scan_out
+  # stands under u_part3.
+  set scan_out [port_names scan_out*]
+  foreach name $scan_out {
+    set south [lsearch -all -inline -exact -not $south $name]
+  }
+  set part3 [[$block findInst u_part3] getBBox]
+  set_io_pin_constraint -pin_names $scan_out \
+    -region bottom:[ord::dbu_to_microns [$part3 xMin]]-[ord::dbu_to_microns [$part3 xMax]]
   set_io_pin_constraint -pin_names $south -region bottom:*
   place_pins -hor_layers [setting link_layers] -ver_layers [setting service_layers] \
     -min_distance [setting pin_pitch] -corner_avoidance 2.0
