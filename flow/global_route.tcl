@@ -42,9 +42,7 @@ proc mend_input_hold {margin min_setup} {
   set count 0
   for {set round 0} {$round < 4} {incr round} {
     # Every timing query comes before the netlist changes: a path found
-    # before is stale after, and a query inside the incremental route makes
-    # the estimator route the new nets without leave to overflow
-    # (GRT-0232, then EST-0104).
+    # before is stale after.
     set found {}
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack] {
@@ -72,15 +70,18 @@ proc mend_input_hold {margin min_setup} {
     if {[llength $chosen] == 0} {
       break
     }
+    # inserted before the incremental route opens, as repair does: a cell
+    # inserted inside it made the legalizer's moves reroute without leave
+    # to overflow (GRT-0232, then EST-0104)
+    foreach entry $chosen {
+      lassign $entry end_name net x y
+      set name input_hold_$count
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net $net -load_pins [list $end_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+      incr count
+    }
     route_incremental {
-      foreach entry $chosen {
-        lassign $entry end_name net x y
-        set name input_hold_$count
-        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net $net -load_pins [list $end_name] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name $name -net_name ${name}_net
-        incr count
-      }
       legalize grt_input_hold
     }
     estimate_parasitics -global_routing
