@@ -134,3 +134,11 @@ p21a,2026-12-22,8f02b91,ldpc_part,global_place,-0.0001,-0.0001,,not routed,,1239
 p21b,2026-12-22,8f02b91,ldpc_part,cts,-0.0066,-0.0523,-0.0276,,,13423,102019,tree of p21a: before repair WNS -66.7 ps and hold -65.0 ps SS; after it WNS -6.6 ps (TNS -52.3 ps) and hold -27.6 ps SS / -21.2 ps FF; memories 27.9 to 65.7 ps ahead of the register tree; port registers' clock -14.8 to +30.4 ps about their mean of 411.2 ps; 5145 hold buffers
 p21c,2026-12-22,8f02b91,ldpc_part,global_route,-0.0568,-0.2365,-0.0391,190,,13551,102902,global route of p21b with the fitted wire values: 190 overflows (p20b 293); WNS -314.1 ps before repair and -56.8 ps after (TNS -236.5 ps; p20b -72.3 ps and -6.63 ns on the platform's values, which read about 55 ps optimistic), worst west_in_data[65] into u_west/west_out_data[60]; hold after repair -39.1 ps SS and -25.5 ps FF, all from service inputs into their first registers (rst_n into pipeline_rst_n -39.1 ps: the port buffer drives 17 loads and the register's clock arrives 76 ps after the mean that the input delay counts from; bist_en -12.3, ctl_decode -9.8, ctl_shift -6.3 ps), which the hold repair left; 5533 hold buffers; its detailed route was stopped after 8 minutes since it could not end (2 h) and be signed off within this pass
 c10,2026-12-22,8f02b91,both,ci,,,,,,,,clean-clone make test at 3 threads passed in 56 minutes (partly beside the partition's global route), with the placement that reads the fitted wire values
+p22a,2026-12-22,b85ac32,ldpc_part,global_place,-0.0001,-0.0001,,not routed,,12395,94536,rebuild from synthesis on a new machine (the build folder was gone again): the same figures as p21a (94536 cells; 13343 scan flops in 64 chains of 208 to 209); the database was saved before an edit of flow/global_place.tcl during the stage stopped the script after its last line (OpenROAD reads a script as it runs)
+p22b,2026-12-22,b85ac32,ldpc_part,cts,-0.0066,-0.0523,-0.0276,,,13423,102019,tree of p22a: the same figures as p21b (WNS -6.6 ps; hold -27.6 ps SS and -21.2 ps FF; port registers -14.8 to +30.4 ps about their mean of 411.2 ps; 5145 hold buffers)
+x40,2026-12-22,5f1a6bd,ldpc_part,global_route,,,,,,,,first global route with delay cells on input ports' first registers: one cell placed (rst_n into pipeline_rst_n at -37.5 ps) and the stage stopped on EST-0104 since a timing query inside the incremental route made the estimator reroute without leave to overflow (GRT-0232); nothing saved
+x41,2026-12-22,599f34f,ldpc_part,global_route,,,,,,,,second try: queries first and 34 cells inserted inside the incremental route; the legalizer's moves there rerouted without leave to overflow (GRT-0232 then EST-0104); nothing saved
+p22c,2026-12-22,589246b,ldpc_part,global_route,-0.0611,-0.5239,-0.0098,183,,13554,102941,global route of p22b (14 threads) with the cells inserted before the incremental route opens: 183 overflows; WNS -314.1 ps before repair and -61.1 ps after (TNS -523.9 ps) from west_in_data[13] into u_west/west_out_data[12]; hold +8.0 ps SS and -9.8 ps FF (one endpoint: ctl_decode into u_sequencer/shift_active whose setup slack of 23.9 ps is under the 50 ps that a delay cell needs; p21c -39.1 ps SS); 39 delay cells on input ports' first registers (rst_n into pipeline_rst_n -37.5 ps and bist_en into u_mbist/test_read -12.3 ps among them); 14 pins over the 320 ps transition limit (u_west link input nets; worst 440 ps)
+e37a,2026-12-22,599f34f+,ldpc_engine,global_place,-0.0978,-15.53,,,,4575,43196,engine synthesis to placement on early views of p22a (PART_VIEW_SOURCE=3_2_place; 4 threads) with the lockup latches held beside the partitions' scan_in pins and the return flops beside u_part3's scan_out pins: the half-cycle paths from u_part3 into the return flops no longer among the misses; the return flops into scan_out ports (middle of the south edge) -85.4 ps; 43 of 64 top segments hold only east-column flops and end 630 to 830 um from their entry latch beside u_part0
+e37b,2026-12-22,ace2bbf,ldpc_engine,global_place,-0.0397,-1.21,,,,4552,43103,e37a with the scan_out ports under u_part3: WNS -39.7 ps (e33 -145.5 ps on p20's views) all inside decision_egress (cycle_q into its lanes); scan_out paths met; top segments ending over 100 um from their latch 59 before the reordering and 58 after (the east-column flops' return to u_part0 is structural)
+x42,2026-12-22,ace2bbf,ldpc_engine,cts,,,,,,,,engine tree on e37b with early partition views: the views of an untreed partition give 7.75 ns of insertion at SS, so the balance is meaningless (partitions 6.8 ns after the engine), and the stage stopped on DPL-0033 with four macro tap buffers unplaced; engine trees need the routed partition's views
