@@ -142,3 +142,5 @@ p22c,2026-12-22,589246b,ldpc_part,global_route,-0.0611,-0.5239,-0.0098,183,,1355
 e37a,2026-12-22,599f34f+,ldpc_engine,global_place,-0.0978,-15.53,,,,4575,43196,engine synthesis to placement on early views of p22a (PART_VIEW_SOURCE=3_2_place; 4 threads) with the lockup latches held beside the partitions' scan_in pins and the return flops beside u_part3's scan_out pins: the half-cycle paths from u_part3 into the return flops no longer among the misses; the return flops into scan_out ports (middle of the south edge) -85.4 ps; 43 of 64 top segments hold only east-column flops and end 630 to 830 um from their entry latch beside u_part0
 e37b,2026-12-22,ace2bbf,ldpc_engine,global_place,-0.0397,-1.21,,,,4552,43103,e37a with the scan_out ports under u_part3: WNS -39.7 ps (e33 -145.5 ps on p20's views) all inside decision_egress (cycle_q into its lanes); scan_out paths met; top segments ending over 100 um from their latch 59 before the reordering and 58 after (the east-column flops' return to u_part0 is structural)
 x42,2026-12-22,ace2bbf,ldpc_engine,cts,,,,,,,,engine tree on e37b with early partition views: the views of an untreed partition give 7.75 ns of insertion at SS, so the balance is meaningless (partitions 6.8 ns after the engine), and the stage stopped on DPL-0033 with four macro tap buffers unplaced; engine trees need the routed partition's views
+p22d,2026-12-22,589246b,ldpc_part,detail_route,,,,183 (global route),0,13554,102941,detailed route of p22c on 14 threads: 47703 11709 10303 1052 184 56 9 9 0 violations in nine passes (99.7 minutes of routing; 36.7 GB peak); p20b 48993 to 0 in ten passes on 12 threads (127 minutes)
+p22e,2026-12-22,589246b,ldpc_part,finish,-0.1522,-1.223,-0.0065,,0,27110,583633,finished p22d with fill (cells and area include the fill) on extracted wires in the flow's own report: WNS -152.2 ps at SS is scan_en into clock gates (the flow SDC's 30% budget for scan_en; sign-off holds it in func and gives it the test cycle in shift); the worst other path is west_in_data[65] at -57.4 ps (p20c's sign-off -126.3 ps); hold +2.9 ps SS and -6.5 ps FF (ctl_decode into u_sequencer/shift_active); views written one corner a session; picture runs/ldpc_part_route_p22.png
