@@ -94,8 +94,45 @@ untreed partition give 7.75 ns of insertion delay at SS, and the stage
 stopped on DPL-0033 with four macro tap buffers unplaced. The engine's
 tree needs the routed partition's views.
 
+The input-port delay cells and the engine's scan ends stay. The partition
+went on to its detailed route from p22c.
+
+Detailed route, finish and sign-off's timing group (p22d, p22e, p22t)
+-------------------------------------------------------------------
+
+The detailed route (14 threads) ended with no violation after nine passes
+(47,703, 11,709, 10,303, 1,052, 184, 56, 9, 9, 0), 99.7 minutes of
+routing at 36.7 GB; the finishing stage filled, extracted and wrote the
+GDS, the hand-off files and the views, one corner a session.
+
+``signoff run signoff/ldpc_part.toml --only timing`` on the finished
+partition (run p22t; a partial run, not a sign-off):
+
+.. code-block:: text
+
+   parasitics  pass
+   corners     pass
+   slack       setup func SS -63.8 ps, west_in_data[65] to u_west/west_out_data[60]
+               (63 of 28,341 endpoints, -0.774 ns in all; p20s -126.3 ps, 859, -16.6 ns)
+               hold FF -3.3 ps in every mode, u_west/g_slot[3].low[35] to
+               u_west/coupled_sum[50]/SI (5 endpoints; p20s -32.0 ps on bist_en)
+   electrical  32 pins over the 320 ps transition limit at SS, 14 at TT, 15 at FF,
+               worst u_west/_13049_/A1 399 ps (p20s 84, 30, 27; worst 626 ps)
+   clocks      port registers: 2 of 4,636 over 5% of the period from their mean at SS
+               in func (49.1 ps against 44.4 ps, u_west/coupled_sum[98]); clock slew
+               113.8 ps against 60 ps at TT on 2 pins (u_west/west_out_data[364]/CLK)
+   sdc, constrained, exceptions  pass
+
+The group took 36 minutes at ``-j 12``. The rest of the sign-off (the
+function, logic, layout, decks and project groups) was not run on p22 in
+this pass.
+
 Decision
 --------
 
-The input-port delay cells and the engine's scan ends stay. The partition
-went on to its detailed route from p22c.
+p22 stands as the partition's layout to sign off: against p20s its setup
+miss is halved and confined to 63 link-input and register endpoints, the
+service inputs' hold misses are gone, and the transition misses fell from
+84 to 32 pins. What is left is on ``u_west``'s link inputs and a few of
+its clock pins; the closure ECO on the routed database is the next step,
+then the whole sign-off run and the engine on p22's views.

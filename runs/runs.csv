@@ -144,3 +144,4 @@ e37b,2026-12-22,ace2bbf,ldpc_engine,global_place,-0.0397,-1.21,,,,4552,43103,e37
 x42,2026-12-22,ace2bbf,ldpc_engine,cts,,,,,,,,engine tree on e37b with early partition views: the views of an untreed partition give 7.75 ns of insertion at SS, so the balance is meaningless (partitions 6.8 ns after the engine), and the stage stopped on DPL-0033 with four macro tap buffers unplaced; engine trees need the routed partition's views
 p22d,2026-12-22,589246b,ldpc_part,detail_route,,,,183 (global route),0,13554,102941,detailed route of p22c on 14 threads: 47703 11709 10303 1052 184 56 9 9 0 violations in nine passes (99.7 minutes of routing; 36.7 GB peak); p20b 48993 to 0 in ten passes on 12 threads (127 minutes)
 p22e,2026-12-22,589246b,ldpc_part,finish,-0.1522,-1.223,-0.0065,,0,27110,583633,finished p22d with fill (cells and area include the fill) on extracted wires in the flow's own report: WNS -152.2 ps at SS is scan_en into clock gates (the flow SDC's 30% budget for scan_en; sign-off holds it in func and gives it the test cycle in shift); the worst other path is west_in_data[65] at -57.4 ps (p20c's sign-off -126.3 ps); hold +2.9 ps SS and -6.5 ps FF (ctl_decode into u_sequencer/shift_active); views written one corner a session; picture runs/ldpc_part_route_p22.png
+p22t,2026-12-22,589246b,ldpc_part,signoff_timing,-0.0638,-0.774,-0.0033,,,,,signoff run --only timing on p22e (-j 12; 36 minutes; partial; not a sign-off): setup -63.8 ps func SS (63 of 28341 endpoints) from west_in_data[65] into u_west/west_out_data[60]; hold -3.3 ps at FF in every mode on 5 u_west register endpoints; 32/14/15 pins over the transition limit at SS/TT/FF (worst 399 ps); clocks: port registers 2 of 4636 over 44.4 ps (49.1 ps) and clock slew 113.8 ps at TT on 2 pins; parasitics corners sdc constrained exceptions pass

@@ -13,7 +13,7 @@ position every 116 cycles, about 13.7 Gb/s of coded data.
 the input memories and `llr_ingress` in the west column, `decision_egress`
 (red) in the east column, and the test clock unit, window control and
 lockup latches in the south strip. The finished partition of run p20, cells
-coloured by unit, is in `runs/ldpc_part_route_p20.png` (run p19's in
+coloured by unit, is in `runs/ldpc_part_route_p20.png` (run p22's in `runs/ldpc_part_route_p22.png`, run p19's in
 `runs/ldpc_part_route_p19.png`): `u_west` (orange) runs down the west
 edge in the strip beside the check memory, where its link inputs'
 nets reach their logic.
@@ -48,19 +48,20 @@ memories set apart, at the foot and the head of the west column, give
 placement WNS -145.5 ps, a tree at -71.7 ps and a global route with no overflow at -37.6 ps (runs e33 to e35; placement in `runs/ldpc_engine_place_e33.png`).
 The flow's stages from the clock tree on now estimate wires with layer
 values fitted to each level's extraction (the partition's extraction has
-21% more capacitance than the platform's values on the same routes); the
-partition has not been rebuilt with them. The partition's figures below
+21% more capacitance than the platform's values on the same routes), and
+placement does too; the partition rebuilt with them (runs p21 and p22,
+run records r16 and r17) has not yet been signed off. The partition's figures below
 come from commit `380eb71` (runs p20a to p20c and sign-off run p20s)
-unless a row names run p19 (commit `4d85705`); the engine's from the
+unless a row names run p19 (commit `4d85705`) or p22 (runs p22a to p22e and the timing group p22t, commit `589246b`); the engine's from the
 runs a row names (e23 to e27 and s05 with the flow and configuration as
-at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 and e34 at `4d84daf`; e35 and e36 at `628f6ec`).
+at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 and e34 at `4d84daf`; e35 and e36 at `628f6ec`; e37b at `ace2bbf`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -595.9 ps in func at SS from `u_part3/scan_out[47]` into the falling-edge return flop (805 of 10,602 endpoints), -234.6 ps at FF from a lockup latch into `u_part0` | sign-off runs p20s, s05 |
-| Hold | not negative at SS and FF with 8 ps | partition -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -37.7 ps at SS and -51.3 ps at FF in func (`scan_in[62]`, `llr_last`), -278.8 ps in shift at SS (a reset synchronizer's first stage into the next scan flop), output hold -60.3 ps in shift on `ahb_hrdata[5]` | sign-off runs p20s, s05 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition p22 (sign-off's timing group only, run p22t): -63.8 ps in func at SS on 63 endpoints, from `west_in_data[65]`; p20s: -126.3 ps in func at SS on extracted wires (859 of 28,341 endpoints, TNS -16.6 ns), worst from `west_in_data[79]` into `u_west/coupled_sum[109]`, and one output, `west_out_data[29]`, -32.0 ps (paths through memories are estimates, from typical-only views); engine -595.9 ps in func at SS from `u_part3/scan_out[47]` into the falling-edge return flop (805 of 10,602 endpoints), -234.6 ps at FF from a lockup latch into `u_part0` | sign-off runs p20s, s05, timing group p22t |
+| Hold | not negative at SS and FF with 8 ps | partition p22 (run p22t): -3.3 ps at FF on 5 register endpoints in `u_west`, every mode; p20s: -20.7 ps at SS, -28.1 ps at TT and -32.0 ps at FF on 1, 2 and 9 endpoints (`bist_en` into `u_mbist/test_read`), in every mode; engine -37.7 ps at SS and -51.3 ps at FF in func (`scan_in[62]`, `llr_last`), -278.8 ps in shift at SS (a reset synchronizer's first stage into the next scan flop), output hold -60.3 ps in shift on `ahb_hrdata[5]` | sign-off runs p20s, s05, timing group p22t |
 | Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset; engine: all 22 runs pass on the synthesized and the final netlist of e27 | sign-off runs p20s, s05 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | 11 runs pass at both levels | `signoff --only bench`, commit 43a1edc |
@@ -82,7 +83,7 @@ at commit `efcaa7f`; e28 to e30 at `abefb6e`; e33 and e34 at `4d84daf`; e35 and 
 | Flat timing | no negative slack in func, shift and capture at SS and FF | engine e27 with p20c: func setup -595.5 ps at SS (into the return flops), -260.5 ps at FF, hold -2.2 ps at SS and -49.3 ps at FF; shift setup -3.4 ns and hold -3.6 ns at SS from `scan_en`; capture setup passes, hold -278.8 ps at SS | `make flat-timing`, run f02 |
 | Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on e27's netlist with four copies of p20c's; a stuck bit in every macro of each kind sets every macro's fail bit | `scripts/bist_netlist_sim.sh`, run b01 |
 | Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.47% (VDD), 0.39% (VSS); engine 1.90% (VDD, at a decision memory) and 1.97% (VSS, between the stacked input memories) on e27 (estimates, typical-only memory models) | sign-off runs p20s, s05 |
-| Transition | 320 ps | partition 84 pins over at SS (worst 626 ps at `u_west/g_quarter[2].units[79]`), 30 at TT and 27 at FF, and one output 0.5 fF over its capacitance; engine 41 pins over at SS (worst 2.237 ns at a lockup latch's D), `clk_test` without a port buffer | sign-off runs p20s, s05 |
+| Transition | 320 ps | partition p22 (run p22t): 32 pins over at SS, 14 at TT, 15 at FF (worst 399 ps, `u_west` link input nets); p20s: 84 pins over at SS (worst 626 ps at `u_west/g_quarter[2].units[79]`), 30 at TT and 27 at FF, and one output 0.5 fF over its capacitance; engine 41 pins over at SS (worst 2.237 ns at a lockup latch's D), `clk_test` without a port buffer | sign-off runs p20s, s05, timing group p22t |
 | DRC, LVS | the kit's deck clean; every pin on its net | partition DRC and LVS pass; engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot | sign-off runs p20s, s05 |
 
 ## Status
@@ -118,8 +119,23 @@ Open, each listed in `signoff/pending`:
   on those values (p20b -72.3 ps on the platform's), with hold left at
   -39.1 ps SS on service inputs (`rst_n`, `bist_en`, `ctl_decode`,
   `ctl_shift`) into their first registers, which the hold repair does not
-  mend. Its detailed route, finish and sign-off were not run in that pass,
-  so p20s's figures stand (run record r16).
+  mend (run record r16). The global route now puts a delay cell on such a
+  register's D pin where its setup allows (commit `589246b`); rebuilt so
+  on another new machine (runs p22a to p22c, run record r17), the
+  partition routes globally with 183 overflows at -61.1 ps after repair,
+  hold +8.0 ps at SS and -9.8 ps at FF (one endpoint, `ctl_decode`, whose
+  setup slack of 23.9 ps leaves no room for a delay cell), and 14 pins
+  over the transition limit on link input nets. Its detailed route
+  ends with no violation after nine passes (run p22d), and sign-off's
+  timing group on the finished layout (run p22t, a partial run) reads
+  setup -63.8 ps in func at SS on 63 endpoints (p20s: -126.3 ps on 859),
+  still from the west link inputs, hold -3.3 ps at FF on 5 register
+  endpoints (the service inputs now pass), and 32 pins over the
+  transition limit at SS (p20s 84), all on `u_west`'s link input nets.
+  In the same group the port registers' clocks pass but for 2 of 4,636
+  (49.1 ps against 44.4 ps), the clock slew fails on 2 pins (113.8 ps
+  against 60 ps at TT), and sdc, constrained and exceptions pass. The
+  whole sign-off run of p22 has not been made.
 - The partition's closure ECO (`flow/eco.tcl`: clock buffers among the
   slow port registers, transition, setup and hold repair on extracted
   wires, incremental route) has not yet routed to the end (runs x06 to
@@ -142,12 +158,22 @@ Open, each listed in `signoff/pending`:
   (runs e33 to e35); their detailed route (e36) had 2,324 violations
   after three passes and was lost, unfinished, with the build folder on
   a new machine; no finish or sign-off of that floorplan exists.
+  The scan chains' ends have since moved (commit `ace2bbf`, run record
+  r17): the lockup latches stand beside the partitions' `scan_in` pins,
+  the return flops beside `u_part3`'s `scan_out` pins and the `scan_out`
+  ports under `u_part3`; on early views of the placed partition the
+  engine places at -39.7 ps (e37b), with the return and `scan_out` paths
+  met. 43 top segments still return 630 to 830 um from the east column
+  to their entry latch, which the chain order sets. The engine has not
+  been taken past placement on this change; its tree needs the routed
+  partition's views (run x42).
 - The engine's scan simulation and shift IR on its finished layout were
   not run (the placement of this pass rewrote its chain file).
-- The partition is to be rebuilt from its clock tree with the fitted
-  layer values, so make reruns it from that stage (and its macro
-  placement stage, whose script changed for the engine only); the
-  engine's detailed route and finish of e26 and e27 were run by hand.
+- Run p22's pin and placement stages ran on the scripts as they were
+  before commit `ace2bbf`, whose changes to `flow/pin_place.tcl` and
+  `flow/global_place.tcl` act on the engine only; make reruns the
+  partition from its pin stage on the present scripts. The engine's
+  detailed route and finish of e26 and e27 were run by hand.
 - The engine's `scan_in` budget counts from a register's clock arrival,
   which the bound between the clocks does not take back; sign-off refuses
   taking scan_in as asynchronous in func.
