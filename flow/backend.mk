@@ -8,8 +8,11 @@ $(eval $(call database_stage,ldpc_part,$(PART_SDC),4_1_cts,cts,$(PART_BUILD)/3_2
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_1_grt,global_route,$(PART_BUILD)/4_1_cts.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_2_route,detail_route,$(PART_BUILD)/5_1_grt.odb,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_3_eco,eco,$(PART_BUILD)/5_2_route.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl,$(PART_SDC_FILES)))
-# The finishing stage takes the closure ECO's database (run record r18).
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_3_eco.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES),FLOW_FINISH_INPUT=5_3_eco))
+# The trim swaps flavours on the ECO's routed database, chosen on its
+# extracted wires, and leaves every wire as it is (run record r19). The
+# finishing stage takes its database.
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),5_4_trim,trim,$(PART_BUILD)/5_3_eco.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl,$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_4_trim.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES),FLOW_FINISH_INPUT=5_4_trim))
 
 # The engine's tree balances the partitions by the insertion delay in their
 # views; its global route takes the connections that cross a partition

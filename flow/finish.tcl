@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# The closure ECO's database, or the detailed route's at a level whose
-# ECO stage is not in its chain (FLOW_FINISH_INPUT)
-set input 5_3_eco
+# The last database of the level's chain (FLOW_FINISH_INPUT): the trim's
+# at the partition, the detailed route's at the engine
+set input 5_4_trim
 if {[info exists ::env(FLOW_FINISH_INPUT)]} {
   set input $::env(FLOW_FINISH_INPUT)
 }
