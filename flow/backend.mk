@@ -11,7 +11,7 @@ $(eval $(call database_stage,ldpc_part,$(PART_SDC),5_3_eco,eco,$(PART_BUILD)/5_2
 # The trim swaps flavours on the ECO's routed database, chosen on its
 # extracted wires, and leaves every wire as it is (run record r19). The
 # finishing stage takes its database.
-$(eval $(call database_stage,ldpc_part,$(PART_SDC),5_4_trim,trim,$(PART_BUILD)/5_3_eco.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl,$(PART_SDC_FILES)))
+$(eval $(call database_stage,ldpc_part,$(PART_SDC),5_4_trim,trim,$(PART_BUILD)/5_3_eco.odb $(PART_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/trim_apply.tcl,$(PART_SDC_FILES)))
 $(eval $(call database_stage,ldpc_part,$(PART_SDC),final,finish,$(PART_BUILD)/5_4_trim.odb $(PART_BACKEND_INPUTS),$(PART_SDC_FILES),FLOW_FINISH_INPUT=5_4_trim))
 
 # The engine's tree balances the partitions by the insertion delay in their

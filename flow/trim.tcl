@@ -166,12 +166,20 @@ if {[dict size $split] > 0} {
     error "Nets are left unrouted"
   }
   puts "FIGURE trim split_buffers $buffers violations [drt::detailed_route_num_drvs]"
+  free_port_names
   write_db $build/reports/trim_routed.odb
   extract $build/reports/trim_routed.odb
-  file delete $build/reports/trim_routed.odb
   read_extracted
   report_corners trim_split
+} else {
+  file copy -force $build/5_3_eco.odb $build/reports/trim_routed.odb
 }
+
+# The swaps below are chosen in this session and applied afterwards to the
+# routed database in a session without a router (flow/trim_apply.tcl): here
+# the global router reroutes the nets of each cell whose master changes and
+# takes their detailed wires off, which left 270 nets without a wire in the
+# first full run (p24a), unseen until its extraction.
 
 # A cell's flavours from the slowest to the fastest
 set flavours {R L SL}
@@ -230,9 +238,27 @@ foreach inst [$block getInsts] {
 foreach round {1 2 3} {
   repair_timing -setup -sequence vt_swap -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
+  # The repair also takes a cell of the same footprint in another family
+  # (p24a: a hold cell HB4xp67 for BUFx4), whose pins differ: such a swap
+  # is undone, and the cell is left alone from then on.
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      continue
+    }
+    set old [dict get $masters_before $name]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new && [lindex [flavour_of $old] 0] ne [lindex [flavour_of $new] 0]} {
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      set_dont_touch $cell
+      incr undone
+    }
+  }
   read_extracted
   set wns [sta::worst_slack -max -corner SS]
-  puts [format "FIGURE trim setup_round %d wns_ps %.1f" $round $wns]
+  puts [format "FIGURE trim setup_round %d wns_ps %.1f undone %d" $round $wns $undone]
   if {$wns >= 5.0} {
     break
   }
@@ -370,4 +396,11 @@ foreach swap $swaps {
 puts "FIGURE trim swaps [llength $swaps] setup [dict get $count setup] transition [dict get $count transition] hold [dict get $count hold]"
 report_corners trim
 report_area trim
-save_stage 5_4_trim
+
+# Apply the swaps to the routed database, and read the result
+exec openroad -no_init -exit $flow_dir/trim_apply.tcl > $build/logs/trim_apply.log 2>@1
+file delete $build/reports/trim_routed.odb
+foreach line [split [exec grep "^FIGURE" $build/logs/trim_apply.log] "\n"] {
+  puts $line
+}
+puts "Saved $build/5_4_trim.odb"
