@@ -159,3 +159,6 @@ p23d,2026-12-23,d55f3dd,ldpc_part,finish,-0.1522,-0.890,-0.0005,,0,27110,583433,
 p23s,2026-12-23,d55f3dd,ldpc_part,signoff,-0.0252,-0.289,-0.0005,,0 (DRC pass),13354,,whole sign-off of p23d with --record (64 min at -j 11): SIGNOFF FAIL with 25 checks passing (clocks now pass: port registers within 44.4 ps of their mean and no clock pin over 60 ps; IR 0.474%; DRC; LVS; routing; gatesim; equiv; rtl; crossings and the rest as in p22s); fails slack (setup -25.2 ps func SS on 32 endpoints from u_sequencer/record_write_word[1] into the west check memory's wd_in[115]; an estimate: typical-only memory view; hold -0.5 ps at FF in every mode on 1 endpoint u_west/coupled_sum[505]/SI) and electrical (11/4/6 pins over 320 ps at SS/TT/FF; worst 328.9 ps at u_rotator/place8343/A at SS and 340.2 ps at scan_en_tree_1_31/A at FF)
 e39a,2026-12-23,d55f3dd,ldpc_engine,cts,-0.0761,-6.17,-0.0511,,,,,engine tree through make on p23's views with the multiplexer branches delayed (placement e38a held: make -o): partitions -11.3 to +14.2 ps about the engine's mean of 1124.7 ps at SS; 494 hold buffers; hold -13.8 ps SS and -51.1 ps FF on the llr inputs
 e39b,2026-12-23,d55f3dd,ldpc_engine,global_route,-0.0508,-3.68,-0.0524,0,,4991,45604,engine global route of e39a (3 threads): no overflow; WNS -381.4 ps before repair and -50.8 ps after (e38c -254.9 ps) from the falling-edge return flops into the scan_out ports; hold -39.3 ps SS and -52.4 ps FF on llr_valid and llr_last into llr_ingress (115 input hold cells; the rest left by setup); 510 hold buffers; not routed in detail
+p24a,2026-12-23,275191d,ldpc_part,trim,0.0100,0.0,0.0040,,0,13561,102987,first trim run on p23c's routed database (14 threads; about 60 min with its detailed route at 37 GB): 2 nets slowed by their wire (the scan enable tree's net11525 and u_rotator/net8288) split by a buffer halfway and routed again (136 2 7 1 1 0 violations); 3 rounds of flavour-only setup repair read -25.2 to +2.4/+3.8/+10.0 ps on extracted wires; no pin over 300 ps at SS or FF; 9 hold swaps (hold +8.4 ps SS and +4.0 ps FF); NOT USABLE: the session's global router took the wires off the 270 nets of the swapped cells, and one setup swap turned hold cell hold18085 (HB4xp67) into a BUFx4; mended in commit 6f15b44 (flow/trim_apply.tcl), not yet rerun
+p24b,2026-12-23,275191d,ldpc_part,finish,-0.0982,-0.219,-0.0262,,,27110,583417,finished p24a and wrote its views; NOT USABLE: its extraction holds 96876 nets against p23's 97144 (270 nets without a wire), so a clock net lost 40 fF and scan paths read hold -26.2 ps at FF (g_lane[15].u_lane/record_new[0]/SI; p23's wires give +12.5 ps on the same path); build/ldpc_part/final.* and views/ in the build folder come from it and must be rebuilt
+x46,2026-12-23,6f15b44,ldpc_engine,analysis,,,,,,,,scratch sessions on e39b's global route: registers on port paths within 44.4 ps of the mean at SS for llr, dec and scan_out; the AHB port registers (clk_fabric) 953-959 ps at SS; llr_valid into llr_ingress/beat_q[2] misses setup by 40.0 ps at SS and hold by 52.4 ps at FF: the input's reference register (u_decision_egress) and the capture register share the tree only to the core multiplexer, and 5% OCV on about 1.1 ns of insertion delay costs about 118 ps at SS with no reconvergence credit (the reference is another register), which leaves no window between the setup budget and the hold need on paths with logic ahead of the register
