@@ -34,7 +34,9 @@ only slack (setup -25.2 ps at SS on 32 endpoints into the west check
 memory's write data, an estimate from its typical-only view; hold
 -0.5 ps at FF on one endpoint) and electrical (11 pins over the
 transition limit at SS, worst 329 ps; 340 ps at FF on the scan enable
-tree). The engine has not been routed since run e27
+tree). The trim stage that follows the ECO (run record r19) has not yet
+given a usable database: its first run (p24a) lost 270 nets' wires, and
+the mended stage has not been run. The engine has not been routed since run e27
 (sign-off run s05 failed on setup, hold, transition, clock spread, IR,
 routing, DRC and LVS; run record r15). Since then its input memories
 stand apart, its scan ends sit beside the partitions' pins (run record
@@ -114,8 +116,16 @@ Open, each listed in `signoff/pending`:
   limit in the flow's reading, on the scan enable tree and in
   `u_rotator`). Its sign-off run (p23s) fails only slack (setup
   -25.2 ps, hold -0.5 ps) and electrical (11, 4 and 6 pins over 320 ps at
-  SS, TT and FF, worst 340.2 ps); clocks now pass. A second ECO round on
-  p23's database has not been run.
+  SS, TT and FF, worst 340.2 ps); clocks now pass. A trim stage
+  (`flow/trim.tcl`, run record r19) follows the ECO: nets slowed by their
+  wire get a buffer halfway, and the rest is mended by swaps between a
+  cell's L, R and SL flavours chosen on extracted wires. Its first run
+  (p24a) read setup +10.0 ps, hold +4.0 ps at FF and no pin over 300 ps,
+  but its swaps had taken the wires off 270 nets (the finished p24b read
+  hold -26.2 ps), so p24a and p24b are not usable and the build folder's
+  final files and views come from p24b. The swaps are now applied in a
+  session without a router (`flow/trim_apply.tcl`, commit `6f15b44`);
+  the stage has not been run again, and the partition is not signed off.
 - The engine (e27) fails its whole sign-off (run s05): the return path
   from `u_part3`'s scan outputs into the falling-edge return flops misses
   setup in func by 596 ps; the top scan segments of some chains end on
@@ -191,7 +201,8 @@ test clock's phase spacing. It takes about an hour on 8 threads.
 
 `make part-final` takes the partition through its clock tree, routing
 and finishing stages to its hand-off files (GDS, DEF, netlist, SPEF, SDC);
-the closure ECO stage runs alone with `make $PWD/build/ldpc_part/5_3_eco.odb`, and `make part-views` writes its LEF and one Liberty view a
+the closure ECO stage runs alone with `make $PWD/build/ldpc_part/5_3_eco.odb`
+and the trim after it with `make $PWD/build/ldpc_part/5_4_trim.odb`, and `make part-views` writes its LEF and one Liberty view a
 corner from them, each corner in a session of its own. `make engine-place`
 takes the engine through global placement with those views, and `make
 engine-final` through its clock tree, global route round the partitions,
