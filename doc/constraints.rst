@@ -183,6 +183,13 @@ by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF in every mode.
      - 1,250 ps
      - 1,250 ps
 
+The LLR inputs go to registers in ``llr_ingress`` with no logic ahead of
+them. The reference register that sign-off picks by mean arrival shares only
+the trunk ahead of ``u_core_mux`` with them, and 5% OCV on about 1.1 ns of
+insertion delay then costs about 118 ps between setup at SS and hold at FF.
+With the framing logic between the pins and its registers, no amount of hold
+delay met both (run x46).
+
 ``scan_out`` leaves from registers on the falling edge, so in func it keeps a
 quarter of the core cycle outside instead of the streams' half. In the test
 modes the tester's own timing is not specified. A quarter of the test cycle

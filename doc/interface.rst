@@ -128,8 +128,11 @@ lowers ``llr_ready`` while both ingress buffers are full, and the window
 stops shifting while both decision buffers are full, so ``dec_ready`` low
 never loses a position. An empty position queued after a discard or a drop
 takes one of the two ingress buffers, so ``llr_ready`` can fall while only
-one buffer holds LLRs. A position leaves only when later positions push it
-out, so a stream must be followed by four more positions to flush it.
+one buffer holds LLRs. The LLR pins are registered, so ``llr_ready`` falls one
+cycle after the beat that fills the second buffer, and the beat taken in that
+cycle is held at the pins until a buffer is free. A position leaves only when
+later positions push it out, so a stream must be followed by four more
+positions to flush it.
 
 After every core reset, power-on included, and after every BIST run, the
 ingress discards beats up to and including the next ``llr_last`` and queues

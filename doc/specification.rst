@@ -371,7 +371,7 @@ Top
    * - ``window_ctrl``
      - phase timer, shift decision, slot strobes, counters
    * - ``llr_ingress``
-     - 96-bit stream packer, two ``ram_sp_64x256`` ping-pong, framing, injector
+     - pin registers, 96-bit stream packer, two ``ram_sp_64x256`` ping-pong, framing, injector
    * - ``decision_egress``
      - shift receiver, rotation undo, two ``ram_sp_64x28`` ping-pong, 32-bit stream, departed state columns
    * - ``ahb_regs``

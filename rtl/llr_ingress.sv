@@ -61,6 +61,10 @@ module llr_ingress
   } slot_t;
 
   logic                unit_reset;
+  logic                port_clk;
+  logic                port_valid_q;
+  logic                port_last_q;
+  logic [95:0]         port_data_q;
   frame_t              frame_q;
   frame_t              frame_d;
   logic [6:0]          beat_q;
@@ -116,8 +120,28 @@ module llr_ingress
 
   assign unit_reset = reset || flush;
 
-  // frame positions at the pins
-  assign accept = llr_valid && llr_ready;
+  // Register the stream at the pins. llr_ready says that the state can take
+  // the held beat in this cycle, so the pins load only when it is high, and
+  // the beat taken with the one that fills the last buffer waits here.
+  clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (unit_reset || llr_ready),
+    .test_enable(test_enable),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (unit_reset) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= llr_valid;
+    end
+    port_last_q <= llr_last;
+    port_data_q <= llr_data;
+  end
+
+  // frame positions from the held beat
+  assign accept = port_valid_q && llr_ready;
   assign full_beat = beat_q == 7'(LLR_BEATS - 1);
 
   always_comb begin
@@ -129,14 +153,14 @@ module llr_ingress
     if (accept) begin
       case (frame_q)
         DISCARD_START: begin
-          if (llr_last) begin
+          if (port_last_q) begin
             close = 1'b1;
             frame_d = FILL;
           end
         end
         FILL: begin
           beat_d = beat_q + 7'd1;
-          if (llr_last) begin
+          if (port_last_q) begin
             close = 1'b1;
             close_valid = full_beat;
             dropped = !full_beat;
@@ -149,7 +173,7 @@ module llr_ingress
           end
         end
         default: begin
-          if (llr_last) begin
+          if (port_last_q) begin
             frame_d = FILL;
           end
         end
@@ -174,8 +198,8 @@ module llr_ingress
 
   assign fill_d = fill_q ^ close;
 
-  // Keep llr_ready registered and decide it from the next state, so that the
-  // beat that fills the last buffer is the last one taken.
+  // Decide llr_ready from the next state, so that no beat after the one held
+  // at the pins is taken while both buffers are full.
   assign ready_d = !halt && (frame_d != FILL || slot_d[fill_d] == FREE);
 
   always_ff @(posedge clk) begin
@@ -211,7 +235,7 @@ module llr_ingress
   );
 
   always_ff @(posedge input_clk) begin
-    beat_data_q <= llr_data;
+    beat_data_q <= port_data_q;
     store_beat_q <= beat_q;
     store_slot_q <= fill_q;
   end
