@@ -131,6 +131,32 @@ foreach inst [$block getInsts] {
   incr merged
 }
 puts "FIGURE cts multiplexer_copies_merged $merged"
+
+# The tree from each clock port was built out to the copies, so on run e39
+# it climbed to the top of the die and came back down to the multiplexers
+# in the south strip, about 260 ps at SS that every register and partition
+# carried. Take out the buffers between each port and its multiplexers;
+# repair_clock_nets then buffers the short way.
+proc strip_port_trunk {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        bypass_buffer [$iterm getInst]
+        incr removed
+        set again 1
+        break
+      }
+    }
+  }
+  return $removed
+}
+foreach port {clk_core clk_fabric} {
+  puts "FIGURE cts ${port}_trunk_buffers_removed [strip_port_trunk $port]"
+}
 estimate_parasitics -placement
 repair_clock_nets
 legalize
