@@ -544,7 +544,9 @@ RTL freeze
 
 The RTL of both levels is frozen at commit ``c2f56f0``. A later change
 needs its reason from a report, a design review row or a failing test, named
-in its commit.
+in its commit. Commit ``c4c8e69`` registers the LLR pins in ``llr_ingress``,
+because run x46 found no window between setup and hold through the framing
+logic at the pins.
 
 Floorplan
 ---------

@@ -15,15 +15,15 @@ ldpc_engine,synth_cells,25737
 ldpc_engine,timed_endpoints,32387
 ldpc_engine,wire_length_um,881973
 ldpc_part,bench_cycles_per_position,116
-ldpc_part,cell_area_um2,13353.7
+ldpc_part,cell_area_um2,13354.2
 ldpc_part,core_area_um2,35049.2
 ldpc_part,die_area_um2,35458.6
 ldpc_part,excepted_endpoints,0
 ldpc_part,exceptions,6
-ldpc_part,hold_slack_ns,-0.000517
+ldpc_part,hold_slack_ns,0.004034
 ldpc_part,period_ns,0.8889
-ldpc_part,power_mw,145.113
-ldpc_part,setup_slack_ns,-0.025191
+ldpc_part,power_mw,145.114
+ldpc_part,setup_slack_ns,0.003084
 ldpc_part,synth_cells,83344
 ldpc_part,timed_endpoints,87624
-ldpc_part,wire_length_um,1.21262e+06
+ldpc_part,wire_length_um,1.21264e+06
