@@ -48,7 +48,7 @@ that covers the row and its result so far.
      - With 1 ns steps at TT, phase 4 rises 6.0 ns after phase 0 at SS and misses the next rising edge of phase 0.
      - serious
      - Delay line sized for 1.0 ns at TT; the return is captured on the falling edge of phase 0; ``clk_test`` has a 50% duty cycle.
-     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). On the partition's final netlist (run p17f) the timed load, capture and unload passes with SS and with FF cell delays (0 mismatches over 27,233 bits each, runs p17s and p17t), and on run p20c's final netlist (runs t01 and t02, the same figures). Shift timing of the routed engine through the partition's views (sign-off run s02): setup passes (+566 ps at SS, +1,620 ps at FF) and hold misses by 474 ps at SS and 360 ps at FF on the path from the reset synchronizer's flop, where a top scan segment ends, into its lockup latch. The rebuilt engine's whole sign-off (run s05): shift setup misses by 80.5 ps at SS on the return path from ``u_part3``'s scan outputs and shift hold by 278.8 ps from the fabric reset synchronizer's first stage into the next scan flop. Flat shift timing on the finished layouts misses setup by 3.4 ns at SS from ``scan_en`` (run f02; 2.6 ns in run f01), not yet read further. The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
+     - Scan shift simulation through every chain (``scripts/scan_shift_sim.sh``) on the placed partition: 0 mismatches over 118,288 bits (8 patterns). A timed load, capture and unload with SS and FF cell delays passed on the trial clock-tree database p09 (run record r08). On the partition's final netlist (run p17f) the timed load, capture and unload passes with SS and with FF cell delays (0 mismatches over 27,233 bits each, runs p17s and p17t), and on the final netlists of run p20c (runs t01 and t02) and of the signed-off partition p25 (runs t03 and t04), with the same figures. The partition's whole sign-off run p25s passes setup and hold in shift at SS, TT and FF. Shift timing of the routed engine through the partition's views (sign-off run s02): setup passes (+566 ps at SS, +1,620 ps at FF) and hold misses by 474 ps at SS and 360 ps at FF on the path from the reset synchronizer's flop, where a top scan segment ends, into its lockup latch. The rebuilt engine's whole sign-off (run s05): shift setup misses by 80.5 ps at SS on the return path from ``u_part3``'s scan outputs and shift hold by 278.8 ps from the fabric reset synchronizer's first stage into the next scan flop. Flat shift timing on the finished layouts misses setup by 3.4 ns at SS from ``scan_en`` (run f02; 2.6 ns in run f01), not yet read further. The return window on the synthesized engine is checked by ``make phase-spacing`` (row 16).
    * - 7
      - Delayed pulses are still in the line when ``scan_en`` changes, so some levels shift one bit more than others.
      - serious
