@@ -120,6 +120,8 @@ chain 35's entry latch D (1.72 ns, a top segment that returns from the
 east column to its latch beside ``u_part0``), on the mode multiplexers'
 select inverters (up to 545 ps, also on x47's tree) and on six leaf
 clock buffers of the register tree (up to 365 ps). The detailed route
-(e40d) was started on e40c and its result is not in this record. The
-timed scan simulation of p25's final netlist (t03) was started with this
-record and its figures are in the table of runs if it finished.
+(e40d) was started on e40c and its result is not in this record.
+
+The load, capture and unload on p25's final netlist pass with SS and with
+FF cell delays (runs t03 and t04: 0 mismatches over 27,233 bits each, and
+no unknown bit after capture).
