@@ -121,9 +121,9 @@ the BIST run on the netlists (`make scan-sim-part`, `scan-sim-engine`,
 `engine-check`), each refusing a bad input (`scan-sim-part-fail`,
 `bist-netlist-fail`, `shift-ir-fail`, `flat-timing-fail`,
 `part-check-wrong`; the engine check's segment-end verdict fails on run
-e18's placement, run record r12). On the finished partition of run p20c
-the load, capture and unload pass with SS and with FF cell delays (runs
-t01, t02) and the shift simulation that feeds shift IR passes (run i01);
+e18's placement, run record r12). On the signed-off partition p25 the
+load, capture and unload pass with SS and with FF cell delays (runs t03,
+t04; p20c's in runs t01, t02) and the shift simulation that feeds shift IR passes (run i01);
 BIST passes on the engine's final netlist e27 with four copies of p20c's
 (run b01). `make -k signoff` runs both levels' whole
 sign-off and these checks on finished layouts.
