@@ -120,7 +120,16 @@ chain 35's entry latch D (1.72 ns, a top segment that returns from the
 east column to its latch beside ``u_part0``), on the mode multiplexers'
 select inverters (up to 545 ps, also on x47's tree) and on six leaf
 clock buffers of the register tree (up to 365 ps). The detailed route
-(e40d) was started on e40c and its result is not in this record.
+(e40d) ran ten passes in about 72 minutes on 12 threads (13,150, 2,884,
+2,066, 278, 98, 44, 40, 36, 36, 36 violations). The 36 left all stand at
+``u_part3``'s west edge on ``west_going_data`` nets: spacing to the
+partition's own pins and obstructions on M4 and M6, and 7 shorts of 7 by
+32 nm to VSS on M6 just outside its outline. ``u_part1``'s west edge, on a
+channel of the same width, has none, and all four partitions are in R0.
+The finished layout (e40e) reads -575.1 ps in the flow's report into
+chain 35's entry lockup latch: a BUFx24 drives 176 fF of wire from the east
+column to the latch beside ``u_part0``, with no repeater on it. The engine
+finish takes the routed database without the closure ECO.
 
 The load, capture and unload on p25's final netlist pass with SS and with
 FF cell delays (runs t03 and t04: 0 mismatches over 27,233 bits each, and

@@ -22,16 +22,18 @@ passing: setup +3.1 ps at SS, hold +4.0 ps at FF, IR 0.474% against 0.6%,
 DRC and LVS clean. Paths through the memories and their power rest on
 typical-only views, so those figures are estimates. The engine was
 rebuilt on p25's views with its LLR pins registered and its clock ports'
-trunks rebuilt (runs x47, e40a to e40c). Its global route has no overflow,
--24.0 ps setup and +10.0 ps hold at FF, with `scan_out` 18.3 ps short from
-the falling-edge return flops and three groups of pins over the
-transition limit. It has not been routed in detail or finished since
-run e27, whose sign-off (s05) failed. The partition's figures below come
+trunks rebuilt (runs x47, e40a to e40e). Its global route has no overflow
+at -24.0 ps setup and +10.0 ps hold at FF; its detailed route leaves 36
+violations, all at `u_part3`'s west edge, and its finished layout reads
+-575.1 ps in the flow's report from the east column's top scan segments
+into their entry lockup latches beside `u_part0`, whose wire is not
+buffered. It has not been through the closure ECO or the whole sign-off.
+The partition's figures below come
 from commit `0a5649d` (runs p25a, p25b; sign-off run p25s at `6ea0ebb`)
 unless a row names an older run (p23 at `d55f3dd`, p22 at `589246b`, p20
 at `380eb71`, p19 at `4d85705`); the engine's from the runs a row names
-(e23 to e27 and s05 at `efcaa7f`; e39b at `d55f3dd`; e40 at `c4c8e69`
-and `6ea0ebb`).
+(e23 to e27 and s05 at `efcaa7f`; e39b at `d55f3dd`; e40a at `c4c8e69`,
+e40b and e40c at `6ea0ebb`, e40d and e40e at `4f7cd96`).
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ and `6ea0ebb`).
 | Partition clock tree | memories about 50 ps ahead of their registers; port registers within 5% of the period (44.4 ps) of their mean | p25 (run p25s): clocks pass at every corner, register skew 65.9 ps, port-register spread 32.2 ps, clock slew 40.6 ps; p23 (run p23s): sign-off's clocks pass at every corner (port-register spread and clock slew; p22s: 2 of 4,636 port registers 49.1 ps from their mean and 2 clock pins at 113.8 ps); p19: memories 30.0 to 85.8 ps ahead at SS (mean 55.0 ps), register skew 116.1 ps at SS and 81.9 ps at FF on extracted wires, 5,760 hold buffers, port registers 71.0 ps from their mean in sign-off; p20a: memories 28.8 to 67.1 ps ahead (mean 46.6 ps), port registers -22.5 to +24.1 ps about their mean at SS and -17.2 to +21.2 ps at FF on placement parasitics, 5,349 hold buffers; on the finished layout sign-off's port-register spread passes at every corner, and its clock slew fails at one pin (83.7 ps against 60 ps at TT) | sign-off run p25s; runs p19, p20a, sign-off run p20s, `make part-clock-report` (run p19) |
 | Partition routing | M1 to M6, no violation | p25a: the trim's two split nets routed again to 0 violations (66 min for the stage, 39.3 GB peak), sign-off routing, DRC and LVS pass (p25s); p19: 197 overflows at global route, above the check memories' corners, no violation after 12 detailed-route passes (74 minutes, 36 GB), sign-off LVS passes; p20b: 293 overflows at global route (170 over the west check memory's north edge), 0 violations after 10 detailed-route passes (48,993, 11,731, 10,268, 1,058, 297, 106, 29, 8, 8, 0; 127 minutes on 12 threads, 35.4 GB peak) | runs p25a, p25s, p19, p20b, p20c |
 | Engine clock tree | balanced against the partitions' insertion delay from their views | on p25's views (insertion 392.9 ps at SS) with the port trunks rebuilt: engine mean 806.5 ps at SS (e39a 1,124.7 ps), partitions -10.6 to +17.4 ps about it at SS and +39.1 to +74.3 ps at FF (e40b); on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF (e24); with the input memories apart, -3.4 to +8.3 ps at SS before the tree stage's repair and +21.9 to +33.6 ps after it (e34); memories 47.8 to 56.8 ps ahead of their registers (e34; e24 50.5 to 87.5 ps, and 190 ps for the decision memories in e27's final timing, whose branch buffers stood 173 um away); sign-off: port registers up to 459.8 ps from their mean (115 of 345 over 44.4 ps), clock slew 89.3 ps at TT | runs e40b, e24, e34, sign-off run s05 |
-| Engine routing | M1 to M7, no violation | e40c: no overflow at global route on p25's views; its detailed route (e40d) was started and had not ended when this was written; e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: no overflow at global route (WNS -37.6 ps after repair), and a detailed route (e36, 12 threads) at 13,205, 3,326 and 2,324 violations after its first three passes (e26: 18,791, 7,592, 7,383), still running when this record was written | runs e40c, e25, e26, e30, e35, e36 |
+| Engine routing | M1 to M7, no violation | e40c: no overflow at global route on p25's views; e40d: 13,150, 2,884, 2,066, 278, 98, 44, 40, 36, 36, 36 violations over ten passes (about 72 min on 12 threads), the 36 left at `u_part3`'s west edge on `west_going_data` nets; e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: no overflow at global route (WNS -37.6 ps after repair), and a detailed route (e36, 12 threads) at 13,205, 3,326 and 2,324 violations after its first three passes (e26: 18,791, 7,592, 7,383), still running when this record was written | runs e40c, e40d, e25, e26, e30, e35, e36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on p25 (27 checks pass, about 62 min at -j 11); before the trim stage p23s failed slack and electrical | sign-off runs p25s, p23s |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on e27 (21 checks pass; slack, electrical, clocks, IR, routing, DRC, LVS and levels fail; 3 h 17 min at -j 8) | sign-off run s05 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.153% (VDD) and 0.189% (VSS) on p20c fed at e27's M7 straps (34.5 mW in shift); engine 0.86% on a placed database (estimates, typical-only memory models); the engine's run on its finished layout was not made | `scripts/shift_ir.sh`, runs i01 and e16 |
@@ -97,8 +99,14 @@ Open, each listed in `signoff/pending`:
   the transition limit on chain 35's entry latch (1.72 ns, a top segment
   that returns from the east column), the mode multiplexers' select
   inverters and six leaf clock buffers (run record r20). Its detailed
-  route (e40d) was started at the end of this pass and its result is
-  not recorded; the engine's ECO, finish and sign-off follow it.
+  route (e40d) leaves 36 violations, all at `u_part3`'s west edge on the
+  `west_going_data` nets (spacing to the partition's own pins and
+  obstructions on M4 and M6, and 7 shorts to VSS). The finished layout
+  (e40e) reads -575.1 ps in the flow's report into chain 35's entry latch,
+  whose D net carries 176 fF of unbuffered wire from the east column, and
+  hold -34.1 ps at FF on `scan_in[61]`. The closure ECO (`flow/eco.tcl`
+  has an engine stage, 5_3_eco, that the finish does not yet take) and the
+  whole sign-off have not been run on it.
 - The engine's scan simulation and shift IR on its finished layout were
   not run (the placement of this pass rewrote its chain file).
 - The signed-off partition p25 descends from run p22's pin and placement
