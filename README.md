@@ -60,7 +60,7 @@ e40b and e40c at `6ea0ebb`, e40d and e40e at `4f7cd96`).
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on p25 (27 checks pass, about 62 min at -j 11); before the trim stage p23s failed slack and electrical | sign-off runs p25s, p23s |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on e27 (21 checks pass; slack, electrical, clocks, IR, routing, DRC, LVS and levels fail; 3 h 17 min at -j 8) | sign-off run s05 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | partition 0.153% (VDD) and 0.189% (VSS) on p20c fed at e27's M7 straps (34.5 mW in shift); engine 0.86% on a placed database (estimates, typical-only memory models); the engine's run on its finished layout was not made | `scripts/shift_ir.sh`, runs i01 and e16 |
-| Flat timing | no negative slack in func, shift and capture at SS and FF | engine e27 with p20c: func setup -595.5 ps at SS (into the return flops), -260.5 ps at FF, hold -2.2 ps at SS and -49.3 ps at FF; shift setup -3.4 ns and hold -3.6 ns at SS from `scan_en`; capture setup passes, hold -278.8 ps at SS | `make flat-timing`, run f02 |
+| Flat timing | no negative slack in func, shift and capture at SS and FF | engine e40e with p25 (run f03): func setup -840.1 ps at SS and -375.0 ps at FF from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget), hold -18.9 ps at FF; shift setup -1.78 ns at SS from `scan_en`, hold -2.78 ns at SS and -1.41 ns at FF; capture setup passes, hold -253.1 ps at SS; e27 with p20c (run f02): func setup -595.5 ps at SS | `make flat-timing`, runs f03, f02 |
 | Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on e27's netlist with four copies of p20c's; a stuck bit in every macro of each kind sets every macro's fail bit | `scripts/bist_netlist_sim.sh`, run b01 |
 | Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.474% (3.32 mV; p25s, p23s, p22s); engine 1.90% (VDD, at a decision memory) and 1.97% (VSS, between the stacked input memories) on e27; all estimates from typical-only memory models | sign-off runs p25s, s05 |
 | Transition | 320 ps | partition p25 (run p25s): electrical passes at every corner (p23s: 11 pins over at SS, worst 340.2 ps at FF); engine global route e40c: chain 35's entry latch D at 1.72 ns, the mode multiplexers' select inverters up to 545 ps and 6 leaf clock buffers up to 365 ps (flow's reading); engine sign-off s05: 41 pins over at SS (worst 2.237 ns at a lockup latch's D) | sign-off runs p25s, p23s, s05; run e40c |
