@@ -12,8 +12,10 @@ position every 116 cycles, about 13.7 Gb/s of coded data.
 The partition `ldpc_part` of run p25, cells coloured by unit: `u_west`
 (orange) runs down the west edge in the strip beside the check memory,
 where its link inputs' nets reach their logic, and the lanes (green) fill
-the east half between the register-file columns. The engine last finished
-on the partition's p20 views is in `runs/ldpc_engine_route_e26.png`.
+the east half between the register-file columns. The engine finished on
+p25's views (run e40e) is in `runs/ldpc_engine_route_e40.png`: the four
+partitions, `llr_ingress` and its memories in the west column and
+`decision_egress` (red) in the east column.
 
 **The partition is signed off; the engine is not.** Run p25 takes the
 partition's routed closure ECO through the trim stage (run record r20)
@@ -28,8 +30,7 @@ violations, all at `u_part3`'s west edge, and its finished layout reads
 -575.1 ps in the flow's report from the east column's top scan segments
 into their entry lockup latches beside `u_part0`, whose wire is not
 buffered. It has not been through the closure ECO or the whole sign-off.
-The partition's figures below come
-from commit `0a5649d` (runs p25a, p25b; sign-off run p25s at `6ea0ebb`)
+The partition's figures below come from commit `0a5649d` (runs p25a, p25b; sign-off run p25s at `6ea0ebb`)
 unless a row names an older run (p23 at `d55f3dd`, p22 at `589246b`, p20
 at `380eb71`, p19 at `4d85705`); the engine's from the runs a row names
 (e23 to e27 and s05 at `efcaa7f`; e39b at `d55f3dd`; e40a at `c4c8e69`,
