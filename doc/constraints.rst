@@ -185,10 +185,12 @@ by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF in every mode.
 
 The LLR inputs go to registers in ``llr_ingress`` with no logic ahead of
 them. The reference register that sign-off picks by mean arrival shares only
-the trunk ahead of ``u_core_mux`` with them, and 5% OCV on about 1.1 ns of
-insertion delay then costs about 118 ps between setup at SS and hold at FF.
-With the framing logic between the pins and its registers, no amount of hold
-delay met both (run x46).
+the trunk ahead of ``u_core_mux`` with them, so 5% OCV applies to their whole
+insertion delay. At the 1.1 ns of run x46 that cost about 118 ps between
+setup at SS and hold at FF, and with the framing logic between the pins and
+its registers no amount of hold delay met both. With the pins registered
+and the insertion delay at about 800 ps, the inputs read +26.7 ps setup and
++2.6 ps hold at global route (run e40c).
 
 ``scan_out`` leaves from registers on the falling edge, so in func it keeps a
 quarter of the core cycle outside instead of the streams' half. In the test
