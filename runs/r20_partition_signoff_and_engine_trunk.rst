@@ -126,6 +126,10 @@ clock buffers of the register tree (up to 365 ps). The detailed route
 partition's own pins and obstructions on M4 and M6, and 7 shorts of 7 by
 32 nm to VSS on M6 just outside its outline. ``u_part1``'s west edge, on a
 channel of the same width, has none, and all four partitions are in R0.
+The engine's VSS strap on M5 at x 632.58 to 632.70 um runs the die's full
+height 0.18 um west of ``u_part3``'s outline, in its pins' access zone, while
+the VDD strap beside it is cut at the partition (run x48). With straps every
+5.4 um no other partition has one that close outside its edge.
 The finished layout (e40e) reads -575.1 ps in the flow's report into
 chain 35's entry lockup latch: a BUFx24 drives 176 fF of wire from the east
 column to the latch beside ``u_part0``, with no repeater on it. The engine

@@ -102,7 +102,9 @@ Open, each listed in `signoff/pending`:
   inverters and six leaf clock buffers (run record r20). Its detailed
   route (e40d) leaves 36 violations, all at `u_part3`'s west edge on the
   `west_going_data` nets (spacing to the partition's own pins and
-  obstructions on M4 and M6, and 7 shorts to VSS). The finished layout
+  obstructions on M4 and M6, and 7 shorts to VSS), where the engine's VSS
+  strap on M5 runs the die's full height 0.18 um outside the partition's
+  outline (run x48). The finished layout
   (e40e) reads -575.1 ps in the flow's report into chain 35's entry latch,
   whose D net carries 176 fF of unbuffered wire from the east column, and
   hold -34.1 ps at FF on `scan_in[61]`. The closure ECO (`flow/eco.tcl`
