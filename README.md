@@ -85,9 +85,8 @@ after a net).
 
 Open, each listed in `signoff/pending`:
 
-- The engine has no finished layout since e27, whose whole sign-off
-  (run s05) failed on setup, hold, transition, clock spread, IR, routing,
-  DRC and LVS. Since then the input memories stand apart, the scan ends
+- The engine's only whole sign-off run (s05, on e27) failed on setup,
+  hold, transition, clock spread, IR, routing, DRC and LVS. Since then the input memories stand apart, the scan ends
   sit beside the partitions' pins (run record r17), the branches behind
   the clock multiplexers are delayed to the latest one's mean (run record
   r18), the LLR pins are registered (run x46 found no window between
@@ -110,8 +109,8 @@ Open, each listed in `signoff/pending`:
   hold -34.1 ps at FF on `scan_in[61]`. The closure ECO (`flow/eco.tcl`
   has an engine stage, 5_3_eco, that the finish does not yet take) and the
   whole sign-off have not been run on it.
-- The engine's scan simulation and shift IR on its finished layout were
-  not run (the placement of this pass rewrote its chain file).
+- The engine's scan simulation, shift IR and the BIST run were not run
+  on the finished engine e40e.
 - The signed-off partition p25 descends from run p22's pin and placement
   stages, which ran on the scripts as they were before commit `ace2bbf`,
   whose changes to `flow/pin_place.tcl` and `flow/global_place.tcl` act
