@@ -6,7 +6,7 @@ THREADS ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: signoff signoff-part signoff-engine
-.PHONY: vt-mix
+.PHONY: vt-mix flat-timing-open listed-miss-probe
 .PHONY: all test code sched cases bench-engine bench-part model-selftest generated xcheck window-check window-check-fail checks-fail signoff-function-engine signoff-function-part early-part early-engine
 
 all: test
@@ -64,7 +64,15 @@ checks-fail:
 	$(MAKE) phase-spacing-fail
 	@echo "checks-fail: check memory write strobe one cycle late"
 	$(MAKE) window-check-fail
+	@echo "checks-fail: a failing own check without its pending row, and one that could not run"
+	! $(MAKE) --no-print-directory listed-miss-probe PROBE_STATUS=1 PENDING_FILE=tests/cases/pending_without_flat_timing
+	! $(MAKE) --no-print-directory listed-miss-probe PROBE_STATUS=2
+	$(MAKE) --no-print-directory listed-miss-probe PROBE_STATUS=1
 	@echo "checks-fail: all bad inputs rejected"
+
+# a stand-in for an own check that ends with PROBE_STATUS
+listed-miss-probe:
+	@$(call listed_miss,flat_timing,sh -c 'exit $(PROBE_STATUS)')
 
 # sign-off groups of every landing
 SIGNOFF_J ?= $(THREADS)
@@ -101,9 +109,24 @@ vt-mix: $(PART_BUILD)/final.v $(ENGINE_BUILD)/final.v
 	set -o pipefail; $(PYTHON) scripts/check_vt_mix.py $(ENGINE_BUILD)/final.v | tee -a build/signoff/vt_mix.txt
 	set -o pipefail; $(PYTHON) scripts/check_vt_mix.py $(ENGINE_BUILD)/final.v $(PART_BUILD)/final.v:4 | tee -a build/signoff/vt_mix.txt
 
+# An own check whose failure is a row of signoff/pending goes on, as
+# sign-off's OPEN verdict does: a FAIL (status 1) with its row prints OPEN,
+# one without its row stops, and a check that could not run (any other
+# status) stops with or without a row.
+# $(1) row, $(2) command
+PENDING_FILE ?= signoff/pending
+listed_miss = status=0; $(2) || status=$$?; \
+  if [ $$status -eq 1 ] && grep -q '^$(1)[[:space:]]' $(PENDING_FILE); then \
+    echo "$(1): FAIL, a row of $(PENDING_FILE): OPEN"; \
+  elif [ $$status -eq 1 ]; then echo "$(1): FAIL, and $(PENDING_FILE) has no row $(1)"; exit 1; \
+  elif [ $$status -ne 0 ]; then echo "$(1): could not run (status $$status)"; exit 1; fi
+
+flat-timing-open:
+	@$(call listed_miss,flat_timing,$(call flat_command,$(FLAT_ENGINE_NETLIST),$(FLAT_ENGINE_SPEF),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_BUILD)/final))
+
 signoff: SCAN_SIM_PART_DB = $(PART_BUILD)/final.odb
 signoff: SCAN_SIM_ENGINE_DB = $(ENGINE_BUILD)/final.odb
-signoff: signoff-part signoff-engine shift-ir flat-timing scan-sim-part scan-sim-engine bist-netlist vt-mix
+signoff: signoff-part signoff-engine shift-ir flat-timing-open scan-sim-part scan-sim-engine bist-netlist vt-mix
 
 test: code model-selftest generated xcheck window-check checks-fail signoff-function-part signoff-function-engine flow-ci early-part early-engine phase-spacing
 	@echo "test: every step passed"

@@ -238,10 +238,8 @@ proc earliest_arrival {pin} {
 # stages, which match the partitions' insertion, clock its flops up to
 # 375 ps after the fabric tree's: run e42s read hold -290.7 ps in shift on
 # such a path. The flow times func only, where the trees belong to
-# unrelated clocks, so a crossing gets hold cells on its SI pin, one a
-# round, until the earliest data at the pin comes margin ps after the
-# earliest edge at the capturing flop's clock pin (FF, func arrivals from
-# each tree's own port).
+# unrelated clocks, so a crossing gets hold cells on its SI pin
+# (delay_crossings).
 proc scan_crossings {} {
   set crossings {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -256,21 +254,99 @@ proc scan_crossings {} {
   }
   return $crossings
 }
-proc delay_scan_crossings {margin} {
+
+# Data inputs of flops that a flop of the other tree reaches through logic:
+# the synchronizers' first stages and the registers that take the fabric's
+# settings. In func the SDC takes these paths as crossings without a hold
+# check; in capture both trees hang from clk_test and the capturing flop
+# samples its data pin, and sign-off read hold -214.9 ps on 36 such pins at
+# SS in the test modes (run e43s, from clk_fabric registers into clk_core
+# registers). Ports in the cone are passed over; a pin whose cone reaches
+# a macro or a latch, or more than 16 cells deep or 200 nets wide, is left
+# out.
+proc data_launches {net} {
+  set launches {}
+  set seen [dict create]
+  set stack [list [list $net 0]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net depth
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 200} {
+      return {}
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend launches $driver
+      continue
+    }
+    if {[$driver findITerm CLK] ne "NULL" || $depth >= 16} {
+      return {}
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stack [list [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $launches
+}
+proc data_crossings {} {
+  set crossings {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      continue
+    }
+    set launches [data_launches [$d getNet]]
+    if {[llength $launches] == 0} {
+      continue
+    }
+    set root [clock_root $inst]
+    foreach launch $launches {
+      if {[clock_root $launch] ne $root} {
+        lappend crossings [$inst getName]
+        break
+      }
+    }
+  }
+  return $crossings
+}
+
+# Hold cells on each crossing's input pin (SI or D), one a round, until the
+# earliest data at the pin comes margin ps after the earliest edge at the
+# flop's clock pin (FF, func arrivals from each tree's own port). With a
+# setup guard, only while the pin's setup slack in func is over the guard
+# (ps): the SDC bounds a data crossing to one core cycle, where the flow
+# drops the scan crossings' setup check. Returns the number of cells added.
+proc delay_crossings {crossings pin_name margin prefix {setup_guard ""}} {
   set block [ord::get_db_block]
-  set crossings [scan_crossings]
   set count 0
   for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
     set chosen {}
     foreach name $crossings {
-      set data [earliest_arrival [get_pins $name/SI]]
+      set pin [get_pins $name/$pin_name]
+      set data [earliest_arrival $pin]
       set edge [earliest_arrival [get_pins $name/CLK]]
-      if {$data < $edge + $margin} {
-        set iterm [[$block findInst $name] findITerm SI]
+      if {$data < $edge + $margin && ($setup_guard eq "" || [get_property $pin slack_max] > $setup_guard)} {
+        set iterm [[$block findInst $name] findITerm $pin_name]
         lassign [[$iterm getInst] getLocation] x y
         lappend chosen [list $name [[$iterm getNet] getName] $x $y]
-        puts [format "scan crossing %s: data %.1f ps, clock %.1f ps" $name $data $edge]
+        puts [format "crossing %s/%s: data %.1f ps, clock %.1f ps" $name $pin_name $data $edge]
       }
     }
     if {[llength $chosen] == 0} {
@@ -278,12 +354,12 @@ proc delay_scan_crossings {margin} {
     }
     foreach entry $chosen {
       lassign $entry name net x y
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net $net -load_pins [get_pins $name/SI] \
-        -location [list [block_um $x] [block_um $y]] -buffer_name scan_hold_ -net_name scan_hold_net_
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net $net -load_pins [get_pins $name/$pin_name] \
+        -location [list [block_um $x] [block_um $y]] -buffer_name $prefix -net_name ${prefix}net_
       incr count
     }
   }
-  puts "scan crossings [llength $crossings], hold cells $count"
+  puts "crossings on $pin_name [llength $crossings], hold cells $count"
   return $count
 }
 

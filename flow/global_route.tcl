@@ -93,7 +93,8 @@ routing_allowances
 if {$level eq "ldpc_engine"} {
   puts "FIGURE grt scan_link_repeaters [repeat_scan_links 90.0]"
   with_hold_cells {
-    puts "FIGURE grt scan_hold_cells [delay_scan_crossings 40.0]"
+    puts "FIGURE grt scan_hold_cells [delay_crossings [scan_crossings] SI 40.0 scan_hold_]"
+    puts "FIGURE grt data_hold_cells [delay_crossings [data_crossings] D 40.0 data_hold_ 100.0]"
   }
   puts "FIGURE grt released_scan_crossings [release_scan_crossings]"
   legalize grt_start

@@ -65,10 +65,18 @@ if {$level eq "ldpc_part"} {
     -halo {1.08 0 1.08 0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-  # memories take their M4 pins from the M5 straps above them
+  # Memories take their M4 pins from M5 straps of their own, 0.12 um wide
+  # at 2.7 um: twice the vias onto their pins that the core's straps at
+  # 5.4 um gave (3,088 against 1,528), on which a decision memory dropped
+  # 1.905% on VDD against 1.8% (run e43s). The partition's 0.312 um straps
+  # take five-cut V4 arrays whose M4 is the pins' full 96 nm height, an
+  # even multiple of M4's 24 nm (rule M4.W.3); these take vias
+  # with 24 nm of M4 (scratch run x72).
   define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram7_64x256 fakeram7_64x28} -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.85
   add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
   pdngen
 
   # bumps at the pitch of each rail, fed onto the M9 straps under each bump

@@ -14,6 +14,10 @@ load_corners $build/5_3_eco.odb
 release_scan_enable
 set_cell_choices
 set block [ord::get_db_block]
+if {$level eq "ldpc_engine"} {
+  source [file join [file dirname [info script]] engine_route.tcl]
+  puts "FIGURE trim released_scan_crossings [release_scan_crossings]"
+}
 # The global router follows every swap of a master, and crashes on the first
 # one (in GRouteDbCbk::instItermsDirty) unless its routes are loaded, which
 # this call does.
@@ -130,9 +134,10 @@ proc split_nets {nets} {
   return $index
 }
 
-# Legalize the new cells only, the rest locked meanwhile
+# Legalize the new cells only, the rest locked meanwhile; at the engine with
+# its reach, a buffer that lands on a partition going to the band beside it
 proc legalize_new {before} {
-  global block
+  global block level
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -140,7 +145,11 @@ proc legalize_new {before} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  if {$level eq "ldpc_engine"} {
+    legalize_around trim
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -224,8 +233,8 @@ proc swap_flavour {cell flavour reason} {
 
 # Setup on the SS corner with the same margin as the closure ECO, by
 # faster flavours only. The SLVT buffers and inverters that placement bars
-# are free here: the partition holds SLVT at about 23% of its cells against
-# the specification's 32% (run p23d's netlist).
+# are free here: the partition holds SLVT at about 23% of its cells and the
+# engine's own logic 18%, against the specification's 32% (runs p23d, m01).
 unset_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
