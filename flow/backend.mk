@@ -25,11 +25,15 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_1_grt,global_route,$(EN
 # (run e40d), its passes after the fourth taking minutes.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_2_route,detail_route,$(ENGINE_BUILD)/5_1_grt.odb,$(ENGINE_SDC_FILES),FLOW_DRT_END_ITER=9))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_3_eco,eco,$(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/engine_route.tcl $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
-# The engine's trim, as the partition's, on its own extracted wires: at
-# e43s 13 pins over the transition limit, all on scan inputs, and hold at
-# -11.8 ps at FF were left after the closure ECO.
+# The engine's trim, as the partition's, on its own extracted wires, for
+# the pins over the transition limit and the func hold that the closure
+# ECO leaves (e43s: 13 pins, all scan inputs, and -11.8 ps at FF). It is
+# not in the engine's chain: on e44 it split 18 nets, and the detailed
+# route of them took 15 minutes for its first pass over the whole die and
+# left 724 violations (run e44g), so the finishing stage takes the closure
+# ECO's database. make $PWD/build/ldpc_engine/5_4_trim.odb runs it alone.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_4_trim,trim,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/trim_apply.tcl $(FLOW_DIR)/engine_route.tcl $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_4_trim.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_4_trim))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_3_eco))
 
 # The finishing stage writes the hand-off files beside final.odb
 PART_HANDOFF := $(addprefix $(PART_BUILD)/final.,v def sdc spef gds)

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 # The last database of the level's chain (FLOW_FINISH_INPUT): the trim's
-# at both levels
+# at the partition, the closure ECO's at the engine
 set input 5_4_trim
 if {[info exists ::env(FLOW_FINISH_INPUT)]} {
   set input $::env(FLOW_FINISH_INPUT)

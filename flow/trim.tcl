@@ -134,8 +134,8 @@ proc split_nets {nets} {
   return $index
 }
 
-# Legalize the new cells only, the rest locked meanwhile; at the engine with
-# its reach, a buffer that lands on a partition going to the band beside it
+# Legalize the new cells only, the rest locked meanwhile; at the engine
+# with its reach, so that a buffer that lands on a partition goes beside it
 proc legalize_new {before} {
   global block level
   set locked {}
@@ -146,7 +146,7 @@ proc legalize_new {before} {
     }
   }
   if {$level eq "ldpc_engine"} {
-    legalize_around trim
+    detailed_placement -max_displacement [setting max_displacement]
   } else {
     detailed_placement
   }
