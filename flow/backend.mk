@@ -31,7 +31,8 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_3_eco,eco,$(ENGINE_BUIL
 # not in the engine's chain: on e44 it split 18 nets, and the detailed
 # route of them had taken 12 minutes for 90% of its first pass over the
 # whole die, with 724 violations, when it was stopped (run e44g), so the
-# finishing stage takes the closure ECO's database. make $PWD/build/ldpc_engine/5_4_trim.odb runs it alone.
+# finishing stage takes the closure ECO's database.
+# make $PWD/build/ldpc_engine/5_4_trim.odb runs it alone.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_4_trim,trim,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/trim_apply.tcl $(FLOW_DIR)/engine_route.tcl $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_3_eco))
 

@@ -52,7 +52,73 @@ Each comes from a miss of e43s:
   registers, the request and acknowledge synchronizers, ``count_clear``
   and ``bist_request``) hold cells as it does the scan crossings, while
   its func setup slack stays over 100 ps.
-- **Trim.** The partition's trim stage (flavour swaps on extracted wires,
-  a buffer on a net slowed by its wire) now runs on the engine's closure
-  ECO too, for its 13 pins over the transition limit (all scan inputs in
-  ``decision_egress``) and its func hold at FF.
+- **Trim, tried and left out.** The partition's trim stage (flavour swaps
+  on extracted wires, a buffer on a net slowed by its wire) was put after
+  the engine's closure ECO, for its 13 pins over the transition limit (all
+  scan inputs in ``decision_egress``) and its func hold at FF. On e44's
+  ECO it found 18 nets slowed by their wires: scan wires into lockup
+  latches, leaf nets of the core tree at up to 340.8 ps at SS and
+  scan-enable tree nets. Its first run stopped when the engine's
+  legalization, which moves each buffer of a connection across a partition
+  into the band beside it, moved a cell that the trim had locked (e44f);
+  the trim now legalizes with the engine's reach only. The second run's
+  detailed route of the 18 nets went over the whole die: 12 minutes for
+  90% of its first pass, with 724 violations (e44g). It was stopped so
+  that the engine could be finished and signed off in the session, and
+  the stage stays defined but out of the engine's chain.
+
+The stages
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - e43 (``a5d92b1``)
+     - e44 (``9fc2fc1``, finish at ``88a6fff``)
+   * - placement, ideal clocks
+     - -58.6 ps (e43b)
+     - -60.4 ps (e44a)
+   * - tree: engine registers at SS; partitions about them; setup and
+       hold after repair
+     - 770.8 ps; -1.6 to +7.2 ps; -83.3 ps, +10.0 ps (e43g)
+     - 757.9 ps; -4.9 to +20.5 ps; -46.2 ps, +10.0 ps (e44b)
+   * - global route: overflow; hold cells on crossings; setup; hold
+     - 0; 55 on 25 scan inputs; -45.8 ps; +10.1 ps (e43h)
+     - 0; 55 on 25 scan inputs and 29 on 26 of 68 data pins; 0.0 ps;
+       +2.8 ps (e44c)
+   * - detailed route violations
+     - 15,520 to 10 (e43i)
+     - 15,736 to 2, one short of ``west_going_data[1753]`` at
+       ``u_part3``'s east edge (e44d)
+   * - closure ECO: own extraction before; after; route markers
+     - -143.9 ps; -142.4 ps; 5 (e43j)
+     - -137.9 ps; -129.1 ps; the same 2 (e44e)
+
+The data crossings' setup guard stopped most of them after one cell: the
+guard is read before the global route's repair, where their paths still
+stood under 100 ps.
+
+Flat timing
+-----------
+
+On e44 with four copies of p27 (f06), flat timing still fails in every
+mode: func setup -640.1 ps at SS from ``scan_in[41]`` (f05 -664.2 ps) and
+hold -42.0 ps at FF (f05 -23.7 ps); capture hold -150.2 ps at SS (f05
+-214.9 ps), the worst now at the ``ahb_hrdata`` and ``ahb_hreadyout``
+output ports rather than at the synchronizers. ``make flat-timing-open``
+printed OPEN on its row.
+
+The engine's GDS
+----------------
+
+The engine's LVS (e44s) stopped before tracing: ``ldpc_part is not drawn
+as in its library``. In the engine's GDS every standard cell that the
+partition also uses has each of its shapes twice (read with KLayout's
+Python module: ``AND2x2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``, the fillers
+and taps among others), while the ``ldpc_part`` cell itself has the same
+shapes and instances as in the partition's GDS. The finishing stage
+streams the engine's GDS with the kit's cell layouts and the partition's
+GDS, which carries its own copies of those cells, and the two copies were
+merged. e43s on the earlier machine did trace its connections; what
+differs here was not found.
