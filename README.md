@@ -42,8 +42,10 @@ AHB outputs' hold -143.7 ps in shift; 21 pins over the transition limit
 (e43s 13); port-register spread 108.1 ps against 44.4 ps; DRC 4,594
 M4.W.3 markers from the partition's memory straps and 50 M6.AUX.3
 markers; LVS stopped before tracing because the engine's GDS draws the
-standard cells that the partition also uses twice. Its IR, routing and levels checks had not
-ended when this was written.
+standard cells that the partition also uses twice; IR 1.814% on VSS over
+`u_part2` against 1.8% (VDD 1.58%, e43s 1.905%, with the memories' own
+straps). The route leaves one short at `u_part3`'s east edge; sign-off's
+routing check had not ended when this was written.
 Each of its failing items is a row of `signoff/pending` with its figure,
 keyed as sign-off names it, so that `make signoff` reports them as open
 rather than stopping on them.
@@ -64,8 +66,8 @@ runs x54 to x73 at the commits their rows name).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition p26 (run p26s, the same as p25s): +3.1 ps in func at SS (+83.1 ps at TT, +112.2 ps at FF; paths through the memories are estimates from typical-only views); before the trim, p23s -25.2 ps on 32 endpoints into the west check memory; engine sign-off e43s on p26's views: -624.7 ps in func at SS from `scan_in[41]` into a `clk_fabric` register (pending row sdc_port_latency), 443 of 10,805 endpoints under zero, the worst others the entry lockup latches into `u_part0`'s `scan_in` (-251.7 ps), `u_mbist_ctrl`'s BIST address into `u_part3` (-231.9 ps) and `u_part3`'s links into `decision_egress` (118 endpoints), `scan_out` -73.5 ps; at TT -378.2 ps, at FF -232.0 ps; the closure ECO's own extraction read -142.4 ps where the global routes read -37.5 ps (e43j); e42s: -637.6 ps in func at SS from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget, pending row sdc_port_latency), 636 of 10,805 endpoints under zero, among them `u_mbist_ctrl`'s BIST registers into `decision_egress` (-160.0 ps in the ECO's own extraction, five repeaters across the die) and `scan_out` -64.8 ps; at TT -401.1 ps, at FF -255.9 ps; the global route had read -55.5 ps (flow's reading); s05 (e27) -595.9 ps in func at SS | sign-off runs p26s, p25s, p23s, e43s, e42s, s05; runs e43j, e42c, e42e |
-| Hold | not negative at SS and FF with 8 ps | partition p26 and p25 (runs p26s, p25s): +4.0 ps at FF and +16.1 ps at SS in every mode; p23s -0.5 ps at FF on 1 endpoint; engine sign-off e43s: -1.3 ps at SS and -11.8 ps at FF in func (1 and 3 endpoints, `u_part3`'s links into `decision_egress` at FF), -214.9 ps in shift at SS on 36 endpoints, the functional paths from `clk_fabric` registers into `clk_core` synchronizers (`u_ahb_regs/request_q` into `u_request_sync`), which the test clock times as one clock; the scan paths between the two trees now carry hold cells and no longer miss; `ahb_hrdata` output hold -165.5 ps in shift at SS; e42s: -0.1 ps at SS and -1.5 ps at FF in func (one endpoint each), -290.7 ps in shift at SS (the fabric reset synchronizer into `u_mbist_ctrl`'s scan input, 17 endpoints); s05 (e27) -37.7 ps at SS and -51.3 ps at FF in func, -278.8 ps in shift at SS | sign-off runs p26s, p25s, p23s, e43s, e42s, s05 |
+| Core clock | 1.125 GHz (888.9 ps), setup at SS with 5% OCV and 27 ps | partition p26 (run p26s, the same as p25s): +3.1 ps in func at SS (+83.1 ps at TT, +112.2 ps at FF; paths through the memories are estimates from typical-only views); before the trim, p23s -25.2 ps on 32 endpoints into the west check memory; engine sign-off e44s on p27's views: -568.5 ps in func at SS from `scan_in[41]` (pending row sdc_port_latency), 663 of 10,805 endpoints under zero (38 ns in all), the cross-die paths into `decision_egress` among them, `scan_out` -65.7 ps; at TT -335.6 ps, at FF -197.9 ps; the closure ECO's own extraction read -129.1 ps where the global routes read 0.0 ps (e44e); engine sign-off e43s on p26's views: -624.7 ps in func at SS from `scan_in[41]` into a `clk_fabric` register (pending row sdc_port_latency), 443 of 10,805 endpoints under zero, the worst others the entry lockup latches into `u_part0`'s `scan_in` (-251.7 ps), `u_mbist_ctrl`'s BIST address into `u_part3` (-231.9 ps) and `u_part3`'s links into `decision_egress` (118 endpoints), `scan_out` -73.5 ps; at TT -378.2 ps, at FF -232.0 ps; the closure ECO's own extraction read -142.4 ps where the global routes read -37.5 ps (e43j); e42s: -637.6 ps in func at SS from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget, pending row sdc_port_latency), 636 of 10,805 endpoints under zero, among them `u_mbist_ctrl`'s BIST registers into `decision_egress` (-160.0 ps in the ECO's own extraction, five repeaters across the die) and `scan_out` -64.8 ps; at TT -401.1 ps, at FF -255.9 ps; the global route had read -55.5 ps (flow's reading); s05 (e27) -595.9 ps in func at SS | sign-off runs p26s, p25s, p23s, e44s, e43s, e42s, s05; runs e44e, e43j, e42c, e42e |
+| Hold | not negative at SS and FF with 8 ps | partition p26 and p25 (runs p26s, p25s): +4.0 ps at FF and +16.1 ps at SS in every mode (p27s the same); p23s -0.5 ps at FF on 1 endpoint; engine sign-off e44s: -9.5 ps at TT and -31.4 ps at FF in func (36 endpoints at FF, `u_part0`'s `bist_fail` pins into `u_mbist_ctrl`), -70.2 ps in shift at SS on 11 endpoints (the `clk_fabric`-to-`clk_core` data pins, whose hold cells stopped at their setup guard), `ahb_hrdata` output hold -143.7 ps in shift at SS; engine sign-off e43s: -1.3 ps at SS and -11.8 ps at FF in func (1 and 3 endpoints, `u_part3`'s links into `decision_egress` at FF), -214.9 ps in shift at SS on 36 endpoints, the functional paths from `clk_fabric` registers into `clk_core` synchronizers (`u_ahb_regs/request_q` into `u_request_sync`), which the test clock times as one clock; the scan paths between the two trees now carry hold cells and no longer miss; `ahb_hrdata` output hold -165.5 ps in shift at SS; e42s: -0.1 ps at SS and -1.5 ps at FF in func (one endpoint each), -290.7 ps in shift at SS (the fabric reset synchronizer into `u_mbist_ctrl`'s scan input, 17 endpoints); s05 (e27) -37.7 ps at SS and -51.3 ps at FF in func, -278.8 ps in shift at SS | sign-off runs p26s, p25s, p23s, e43s, e42s, s05 |
 | Gate-level simulation | every bench run passes on the netlists from a random power-up state | partition: all 22 runs pass on the synthesized and the final netlist, from three random starts and all ones, once the bench holds the design's assertions off until reset; engine: all 24 runs pass on the synthesized and the final netlist of e43 (e43s; e42s the same, e27's 22 before) | sign-off runs p20s, e43s, e42s, s05 |
 | Throughput | one position per 120 cycles | 116 cycles | bench workload run |
 | Bench | every decision equal to the model | engine: all 12 runs pass, among them the checks of the decision stream at a BIST flush, `ahb_hreadyout` in fabric reset, a core-register read met by a core reset and the core reset swept against a position's last beat with `llr_valid` held high (runs x64, e43s; on the earlier `llr_ingress` the sweep fails with 15 errors, run x63); partition: all 11 runs pass (sign-off run p26s) | runs x63, x64 at `91b9b9b`, sign-off runs e43s, p26s |
@@ -83,13 +85,13 @@ runs x54 to x73 at the commits their rows name).
 | Engine clock tree | balanced against the partitions' insertion delay from their views | e44 on p27's views: engine mean 757.9 ps at SS and 417.6 ps at FF, partitions -4.9 to +20.5 ps about it at SS (e44b); sign-off e44s: port registers 108.1 ps from their mean at SS in func (107 of 332), the reset synchronizers up to 570.6 ps in shift; e43 on p26's views with the mode multiplexers put back after the tree build: engine mean 770.8 ps at SS and 425.2 ps at FF, partitions -1.6 to +7.2 ps about it at SS (e43g); sign-off e43s: port registers 102.3 ps from their mean at SS in func (66 of 331, the `scan_out` return flops), the reset synchronizers up to 617.1 ps from the mean in shift; held in place through the tree build the multiplexer gave 1,010 ps and 144 ps of spread in `decision_egress` (e43d); e42 on p26's views (insertion 392.9 ps at SS) with the mode multiplexers' buffers: engine mean 729.9 ps at SS, partitions -5.5 to +13.0 ps about it (e42b); sign-off e42s: port registers 97.5 ps from their mean at SS (the 64 `scan_out` return flops; s05 459.8 ps, 115 of 345), fabric reset synchronizer 469.6 ps from the mean in shift; on p25's views (insertion 392.9 ps at SS) with the port trunks rebuilt: engine mean 806.5 ps at SS (e39a 1,124.7 ps), partitions -10.6 to +17.4 ps about it at SS and +39.1 to +74.3 ps at FF (e40b); on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF (e24); with the input memories apart, -3.4 to +8.3 ps at SS before the tree stage's repair and +21.9 to +33.6 ps after it (e34); memories 47.8 to 56.8 ps ahead of their registers (e34; e24 50.5 to 87.5 ps, and 190 ps for the decision memories in e27's final timing, whose branch buffers stood 173 um away); sign-off: port registers up to 459.8 ps from their mean (115 of 345 over 44.4 ps), clock slew 89.3 ps at TT | runs e44b, e43g, e43d, e42b, e40b, e24, e34, sign-off runs e43s, e42s, s05 |
 | Engine routing | M1 to M7, no violation | e44: no overflow at global route; detailed route 15,736 to 2 violations (about 50 min on 10 threads beside other runs), one short of `west_going_data[1753]` on M6 at `u_part3`'s east edge, which the closure ECO's route leaves (e44d, e44e); e43: no overflow at global route; detailed route 15,520 to 10 violations over ten passes (about 34 min on 8 threads), all on one link net at `u_part3`'s east edge beside the decision memories; the closure ECO's route leaves 5 on that net, one of them a short that sign-off's LVS reports (e43i, e43j, e43s); e42: no overflow at global route; detailed route 13,054 to 135 violations over ten passes (33 min on 8 threads, 17.1 GB), none at `u_part3`'s west edge; the closure ECO's route leaves 17 at `u_part3`'s east edge, 3.2 um from the decision memories' pin edges, 3 of them shorts that sign-off's LVS reports; e40c: no overflow at global route on p25's views; e40d: 13,150, 2,884, 2,066, 278, 98, 44, 40, 36, 36, 36 violations over ten passes (about 72 min on 12 threads), the 36 left at `u_part3`'s west edge on `west_going_data` nets; e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: no overflow at global route (WNS -37.6 ps after repair), and a detailed route (e36, 12 threads) at 13,205, 3,326 and 2,324 violations after its first three passes (e26: 18,791, 7,592, 7,383), still running when this record was written | runs e44c to e44e, e43h to e43j, e42c to e42e, e40c, e40d, e25, e26, e30, e35, e36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on p27 (p27s: 28 checks, the same figures, 58 min at -j 4) and on p26 (p26t: 28 checks pass with the engine's current bench, 23 min at -j 10; p26s: 27 checks, 31 min at -j 6) with the same figures as p25; before the trim stage p23s failed slack and electrical | sign-off runs p27s, p26t, p26s, p25s, p23s |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on e43 (21 checks pass; routing, IR, DRC, LVS, slack, clocks, electrical and levels fail; about 79 min at -j 8); levels failed because the partition's run predates the `llr_ingress` change, which the partition's bench also reads, and the partition's sign-off run again on the same layout (p26t, SIGNOFF PASS) and the levels check then passes on its own (x70); on e42 22 passed (e42s), on e27 21 (s05) | sign-off runs e43s, e42s, s05 |
+| Engine sign-off | SIGNOFF PASS | e44 (e44s, about 90 min at -j 14): slack, clocks, electrical, DRC and LVS fail, each failing item a row of `signoff/pending`; SIGNOFF FAIL on e43 (21 checks pass; routing, IR, DRC, LVS, slack, clocks, electrical and levels fail; about 79 min at -j 8); levels failed because the partition's run predates the `llr_ingress` change, which the partition's bench also reads, and the partition's sign-off run again on the same layout (p26t, SIGNOFF PASS) and the levels check then passes on its own (x70); on e42 22 passed (e42s), on e27 21 (s05) | sign-off runs e43s, e42s, s05 |
 | Shift IR | 0.75% in the partition, 2.25% in the engine | on the finished layouts (run i02): partition p26 0.124% (VDD) and 0.143% (VSS) in 34.7 mW; engine e43 with four partitions 0.874% (VDD) and 1.030% (VSS) in 146.6 mW; estimates, typical-only memory models; earlier partition p20c 0.153% and 0.189% (i01) | `make shift-ir`, runs i02, i01 |
 | Flat timing | no negative slack in func, shift and capture at SS and FF | engine e44 with p27 (run f06): func setup -640.1 ps at SS and -232.6 ps at FF from `scan_in[41]`, hold +5.6 ps at SS and -42.0 ps at FF; shift setup -1.87 ns at SS, hold -2.85 ns at SS and -1.47 ns at FF; capture hold -150.2 ps at SS and -103.5 ps at FF, at the `ahb_hrdata` and `ahb_hreadyout` output ports; engine e43 with p26 (run f05): func setup -664.2 ps at SS and -245.0 ps at FF from `scan_in[41]`, hold -1.3 ps at SS and -23.7 ps at FF; shift setup -1.77 ns at SS, hold -2.84 ns at SS and -1.46 ns at FF; capture hold -214.9 ps at SS and -171.2 ps at FF; engine e42 with p26 (run f04): func setup -700.2 ps at SS and -288.9 ps at FF from `scan_in[41]`, hold -0.1 ps at SS and -1.5 ps at FF; shift setup -1.61 ns at SS from `scan_en`, hold -2.71 ns at SS and -1.38 ns at FF; capture hold -290.7 ps at SS; engine e40e with p25 (run f03): func setup -840.1 ps at SS and -375.0 ps at FF from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget), hold -18.9 ps at FF; shift setup -1.78 ns at SS from `scan_en`, hold -2.78 ns at SS and -1.41 ns at FF; capture setup passes, hold -253.1 ps at SS; e27 with p20c (run f02): func setup -595.5 ps at SS | `make flat-timing`, runs f06, f05, f04, f03, f02 |
 | Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on e44's netlist with four copies of p27's (b03), on e43's netlist with four copies of p26's (b02) and on e27's with four of p20c's (b01); a stuck bit in every macro of each kind sets every macro's fail bit | `make bist-netlist-engine`, runs b03, b02, b01 |
-| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.474% (3.32 mV; p26s, p25s, p23s, p22s); engine e43 1.905% (VDD, 13.3 mV at a decision memory) and 1.814% (VSS, 12.7 mV over `u_part2`); engine e42 1.91% (VDD, at a decision memory) and 7.56% (VSS, at a lockup latch under `u_part1` whose row lost its straps to the grid's halo, run x58); e27 1.90% and 1.97%; all estimates from typical-only memory models | sign-off runs p26s, p25s, e43s, e42s, s05 |
-| Transition | 320 ps | partition p26 and p25 (runs p26s, p25s): electrical passes at every corner (p23s: 11 pins over at SS, worst 340.2 ps at FF); engine sign-off e43s: 13 pins over at SS, 5 at TT and FF, worst 356.6 ps at a `decision_egress` scan input (the flow's extraction read 8); e42s: 123 pins over at SS, 65 at TT, 51 at FF, worst 686.5 ps at the D pin of the lockup latch between `u_part0` and `u_part1` on chain 23 (the engine's global route e42c read one pin over, at 326.7 ps); s05: 41 pins over at SS (worst 2.237 ns at a lockup latch's D) | sign-off runs p26s, p25s, p23s, e43s, e42s, s05; run e42c |
-| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC (0 violations) and LVS pass (p26s, p25s, p23s, p22s, p20s); engine e43: DRC 4,364 M4.W.3 markers over `u_part0`'s check memories (the deck ran on 465 of 2,322 windows), LVS 1 short at `u_part3`'s east edge (e43s); e42: DRC 4,578 M4.W.3 markers there, LVS 3 shorts (e42s); engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot (e27) | sign-off runs p26s, p25s, e43s, e42s, s05 |
+| Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.474% (3.32 mV; p27s, p26s, p25s, p23s, p22s); engine e44 1.58% on VDD (11.1 mV) with the memories' own straps and 1.814% on VSS (12.7 mV over `u_part2`), e44s; engine e43 1.905% (VDD, 13.3 mV at a decision memory) and 1.814% (VSS, 12.7 mV over `u_part2`); engine e42 1.91% (VDD, at a decision memory) and 7.56% (VSS, at a lockup latch under `u_part1` whose row lost its straps to the grid's halo, run x58); e27 1.90% and 1.97%; all estimates from typical-only memory models | sign-off runs p26s, p25s, e43s, e42s, s05 |
+| Transition | 320 ps | partition p26 and p25 (runs p26s, p25s): electrical passes at every corner (p23s: 11 pins over at SS, worst 340.2 ps at FF); engine sign-off e44s: 21 pins over at SS, 9 at TT, 10 at FF, worst 458.7 ps at a wire buffer on the scan wire into an entry lockup latch, leaf buffers of the core tree up to 349.8 ps at FF; engine sign-off e43s: 13 pins over at SS, 5 at TT and FF, worst 356.6 ps at a `decision_egress` scan input (the flow's extraction read 8); e42s: 123 pins over at SS, 65 at TT, 51 at FF, worst 686.5 ps at the D pin of the lockup latch between `u_part0` and `u_part1` on chain 23 (the engine's global route e42c read one pin over, at 326.7 ps); s05: 41 pins over at SS (worst 2.237 ns at a lockup latch's D) | sign-off runs p26s, p25s, p23s, e43s, e42s, s05; run e42c |
+| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC (0 violations) and LVS pass (p27s, p26s, p25s, p23s, p22s, p20s); engine e44: DRC 4,594 M4.W.3 markers over `u_part0`'s check memories (the partition's memory straps' V4 arrays with 96 nm of M4) and 50 M6.AUX.3 at `u_part0`'s south edge, LVS stopped before tracing since the GDS draws the standard cells that the partition also uses twice (e44s); engine e43: DRC 4,364 M4.W.3 markers over `u_part0`'s check memories (the deck ran on 465 of 2,322 windows), LVS 1 short at `u_part3`'s east edge (e43s); e42: DRC 4,578 M4.W.3 markers there, LVS 3 shorts (e42s); engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot (e27) | sign-off runs p26s, p25s, e43s, e42s, s05 |
 
 ## Status
 
@@ -128,8 +130,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   partition's own run, drawing other windows, does not report; 50
   M6.AUX.3 markers at `u_part0`'s south edge) and on LVS, which stopped
   before tracing: the engine's GDS draws each standard cell that the
-  partition also uses twice. Its IR, routing and levels checks had
-  not ended when this was written.
+  partition also uses twice. IR fails on VSS at 1.814% over `u_part2`
+  (VDD passes at 1.58%, e43s 1.905%). The detailed route leaves one short
+  of `west_going_data[1753]` at `u_part3`'s east edge; sign-off's routing
+  check had not ended when this was written.
   Each failing item stands in `signoff/pending` under its sign-off key
   with its figure. The closure ECO's extraction reads -129.1 ps where the
   global routes read 0.0 ps (e44e; e43 -142.4 against -37.5 ps); refitting
