@@ -32,8 +32,8 @@ in every cycle in which a core reset or a flush acts, commit `91b9b9b`).
 The engine was laid out again (runs e44a to e44h, run record r23) with
 its memories on M5 straps of their own and hold cells on the data pins
 that the other clock tree reaches. Its whole sign-off run (e44s)
-fails (SIGNOFF FAIL before its pending rows; 21 checks pass, gate-level
-simulation of all 24 bench runs, equivalence and crossings among them):
+fails (20 checks had passed when this was written, gate-level simulation
+of all 24 bench runs, equivalence and crossings among them):
 setup -568.5 ps at SS in func from `scan_in` (the budget of pending row
 sdc_port_latency) and 663 endpoints in all (e43s 443), the cross-die paths
 into `decision_egress` among them; hold -31.4 ps at FF in func and
