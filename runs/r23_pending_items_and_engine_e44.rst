@@ -122,3 +122,50 @@ streams the engine's GDS with the kit's cell layouts and the partition's
 GDS, which carries its own copies of those cells, and the two copies were
 merged. e43s on the earlier machine did trace its connections; what
 differs here was not found.
+
+Sign-off of e44 (e44s)
+----------------------
+
+Whole run with ``--record`` at -j 14 from 19:37. These checks had ended
+when this record was written; routing, levels and goals had not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - e43s
+     - e44s
+   * - setup, func SS
+     - -624.7 ps, 443 endpoints, 19.0 ns
+     - -568.5 ps (``scan_in``), 663 endpoints, 38 ns
+   * - hold, func FF
+     - -11.8 ps, 3 endpoints
+     - -31.4 ps, 36 endpoints (``u_part0``'s ``bist_fail`` pins into
+       ``u_mbist_ctrl``)
+   * - hold, shift SS
+     - -214.9 ps, 36 endpoints
+     - -70.2 ps, 11 endpoints
+   * - output hold, shift SS (``ahb_hrdata``)
+     - -165.5 ps
+     - -143.7 ps
+   * - pins over 320 ps at SS
+     - 13, worst 356.6 ps
+     - 21, worst 458.7 ps (a scan wire into an entry lockup latch)
+   * - port-register spread, func SS
+     - 102.3 ps
+     - 108.1 ps
+   * - IR, VDD and VSS
+     - 1.905%, 1.814%
+     - 1.58%, 1.814%
+   * - DRC
+     - 4,364 M4.W.3
+     - 4,594 M4.W.3, 50 M6.AUX.3, and gds/cells (the doubled cells)
+   * - LVS
+     - 1 short
+     - stopped before tracing (the doubled cells)
+
+The memory straps mended the VDD drop, and the data crossings' hold cells
+took most of the test-mode hold misses; setup, func hold at FF and the
+transitions are worse than e43's, on a layout that differs from the
+placement on (the grid changed under it). Every failing item is a row of
+``signoff/pending``.
