@@ -166,6 +166,6 @@ when this record was written; routing, levels and goals had not.
 
 The memory straps mended the VDD drop, and the data crossings' hold cells
 took most of the test-mode hold misses; setup, func hold at FF and the
-transitions are worse than e43's, on a layout that differs from the
-placement on (the grid changed under it). Every failing item is a row of
-``signoff/pending``.
+transitions are worse than e43's, on a layout that differs from e43's
+from placement on; the cause of each was not examined. Every failing item
+is a row of ``signoff/pending``.
