@@ -60,7 +60,9 @@ s05 at `efcaa7f`; e39b at `d55f3dd`; e40a at `c4c8e69`, e40b and e40c at
 f04 at `ce726a2`; e43g to e43k, sign-off run e43s, m01, f05, t08, b02 and
 i02 at `a5d92b1`; e44a to e44g at `9fc2fc1`; e44h at `88a6fff`; sign-off
 run e44s and f06 at `2f13e4e`; e43a to e43f at the commits their rows name; scratch
-runs x54 to x73 at the commits their rows name).
+runs x54 to x73 at the commits their rows name). p27 was built with
+FLOW_THREADS=14 and e44 with 10; make's default of 8 may place and route
+differently, so a run at another count need not give these figures.
 
 ## Targets and results
 
