@@ -44,8 +44,9 @@ M4.W.3 markers from the partition's memory straps and 50 M6.AUX.3
 markers; LVS stopped before tracing because the engine's GDS draws the
 standard cells that the partition also uses twice; IR 1.814% on VSS over
 `u_part2` against 1.8% (VDD 1.58%, e43s 1.905%, with the memories' own
-straps). The route leaves one short at `u_part3`'s east edge; sign-off's
-routing check had not ended when this was written.
+straps). The route leaves one short at `u_part3`'s east edge, and
+sign-off's routing check, which had not ended when this was written, had
+reported 88 markers in its tiles so far, most in `decision_egress`.
 Each of its failing items is a row of `signoff/pending` with its figure,
 keyed as sign-off names it, so that `make signoff` reports them as open
 rather than stopping on them.
@@ -135,7 +136,10 @@ Open, each listed in `signoff/pending` where a check measures it:
   partition also uses twice. IR fails on VSS at 1.814% over `u_part2`
   (VDD passes at 1.58%, e43s 1.905%). The detailed route leaves one short
   of `west_going_data[1753]` at `u_part3`'s east edge; sign-off's routing
-  check had not ended when this was written.
+  check had not ended when this was written and had reported 88 markers
+  in its tiles so far, most of them end-of-line and spacing markers in
+  `decision_egress` on M2 and M4, which the router's own count did not
+  show.
   Each failing item stands in `signoff/pending` under its sign-off key
   with its figure. The closure ECO's extraction reads -129.1 ps where the
   global routes read 0.0 ps (e44e; e43 -142.4 against -37.5 ps); refitting
