@@ -48,8 +48,8 @@ straps). The route leaves one short at `u_part3`'s east edge, and
 sign-off's routing check, which had not ended when this was written, had
 reported 88 markers in its tiles so far, most in `decision_egress`.
 Each of its failing items is a row of `signoff/pending` with its figure,
-keyed as sign-off names it, so that `make signoff` reports them as open
-rather than stopping on them.
+keyed as sign-off names it, so that a run whose every failure is listed
+ends in SIGNOFF OPEN; e44s had not ended, so that verdict was not seen.
 The partition's figures below come from commit `44e7eec` (runs p26a to
 p26e; sign-off runs p26s at `e95d18e` and p26t at `a5d92b1`), the same as
 p25's (runs p25a, p25b at `0a5649d`, sign-off run p25s at `6ea0ebb`) and
