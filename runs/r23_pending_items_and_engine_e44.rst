@@ -126,8 +126,12 @@ differs here was not found.
 Sign-off of e44 (e44s)
 ----------------------
 
-Whole run with ``--record`` at -j 14 from 19:37. These checks had ended
-when this record was written; routing, levels and goals had not.
+Whole run with ``--record`` at -j 14 from 19:37, about two hours:
+SIGNOFF FAIL with 22 checks passing, read against the pending list as it
+stood at the run's start. Routing fails on 2 Short markers and 1 short of
+``west_going_data[1753]`` at ``u_part3``'s east edge. A short script
+matched each failing item of its report against the new rows and each
+row against a failing item: none is left over either way.
 
 .. list-table::
    :header-rows: 1

@@ -32,8 +32,8 @@ in every cycle in which a core reset or a flush acts, commit `91b9b9b`).
 The engine was laid out again (runs e44a to e44h, run record r23) with
 its memories on M5 straps of their own and hold cells on the data pins
 that the other clock tree reaches. Its whole sign-off run (e44s)
-fails (20 checks had passed when this was written, gate-level simulation
-of all 24 bench runs, equivalence and crossings among them):
+fails (22 checks pass, gate-level simulation of all 24 bench runs,
+equivalence and crossings among them):
 setup -568.5 ps at SS in func from `scan_in` (the budget of pending row
 sdc_port_latency) and 663 endpoints in all (e43s 443), the cross-die paths
 into `decision_egress` among them; hold -31.4 ps at FF in func and
@@ -44,12 +44,13 @@ M4.W.3 markers from the partition's memory straps and 50 M6.AUX.3
 markers; LVS stopped before tracing because the engine's GDS draws the
 standard cells that the partition also uses twice; IR 1.814% on VSS over
 `u_part2` against 1.8% (VDD 1.58%, e43s 1.905%, with the memories' own
-straps). The route leaves one short at `u_part3`'s east edge, and
-sign-off's routing check, which had not ended when this was written, had
-reported 88 markers in its tiles so far, most in `decision_egress`.
-Each of its failing items is a row of `signoff/pending` with its figure,
-keyed as sign-off names it, so that a run whose every failure is listed
-ends in SIGNOFF OPEN; e44s had not ended, so that verdict was not seen.
+straps); routing on one short of `west_going_data[1753]` at `u_part3`'s
+east edge. e44s ended in SIGNOFF FAIL with 22 checks passing, having read
+the pending list as it stood at its start. Each of its failing items is
+now a row of `signoff/pending` with its figure, keyed as sign-off names
+it; a short script matched every failing item of its report against the
+rows, and every row against a failing item, but no sign-off run has read
+these rows yet, so the OPEN verdict has not been seen.
 The partition's figures below come from commit `44e7eec` (runs p26a to
 p26e; sign-off runs p26s at `e95d18e` and p26t at `a5d92b1`), the same as
 p25's (runs p25a, p25b at `0a5649d`, sign-off run p25s at `6ea0ebb`) and
@@ -135,11 +136,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   before tracing: the engine's GDS draws each standard cell that the
   partition also uses twice. IR fails on VSS at 1.814% over `u_part2`
   (VDD passes at 1.58%, e43s 1.905%). The detailed route leaves one short
-  of `west_going_data[1753]` at `u_part3`'s east edge; sign-off's routing
-  check had not ended when this was written and had reported 88 markers
-  in its tiles so far, most of them end-of-line and spacing markers in
-  `decision_egress` on M2 and M4, which the router's own count did not
-  show.
+  of `west_going_data[1753]` at `u_part3`'s east edge, which sign-off's
+  routing check reports as 2 Short markers and 1 short.
   Each failing item stands in `signoff/pending` under its sign-off key
   with its figure. The closure ECO's extraction reads -129.1 ps where the
   global routes read 0.0 ps (e44e; e43 -142.4 against -37.5 ps); refitting
