@@ -34,16 +34,50 @@ $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_3_eco,eco,$(ENGINE_BUIL
 # finishing stage takes the closure ECO's database.
 # make $PWD/build/ldpc_engine/5_4_trim.odb runs it alone.
 $(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),5_4_trim,trim,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/trim_apply.tcl $(FLOW_DIR)/engine_route.tcl $(FLOW_DIR)/scan_chains.tcl,$(ENGINE_SDC_FILES)))
-$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS) $(PART_BUILD)/final.gds,$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_3_eco))
+$(eval $(call database_stage,ldpc_engine,$(ENGINE_SDC),final,finish,$(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BACKEND_INPUTS),$(ENGINE_SDC_FILES),FLOW_FINISH_INPUT=5_3_eco))
+
+# The engine's GDS, from its DEF with the kit's cell layouts and the
+# partition's GDS. The partition's standard cells are taken as the kit's,
+# which a plain merge of the two GDS would draw twice, and the stage fails
+# when ldpc_part or a cell below it differs from the partition's GDS
+# (flow/stream_gds.py).
+ENGINE_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_GDS_INPUTS := $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.lyt $(FLOW_DIR)/stream_gds.py $(PART_BUILD)/final.gds $(ENGINE_GDS_CELLS)
+
+$(ENGINE_BUILD)/sig/gds: $(ENGINE_BUILD)/final.odb $(PART_BUILD)/final.gds FORCE
+	$(call sign,$@,$(ENGINE_GDS_INPUTS),fake.*)
+
+# $(1) the partition's GDS, $(2) the GDS to write, $(3) log
+engine_stream = cd $(ENGINE_BUILD) && klayout -zz -rd design_name=ldpc_engine -rd in_def=final.def -rd tech_file=final.lyt \
+  -rd cell_files="$(ENGINE_GDS_CELLS)" -rd block_files=$(1) -rd out_file=$(2) -rd allow_empty='fake.*' \
+  -r $(FLOW_DIR)/stream_gds.py > $(3) 2>&1
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/sig/gds
+	@echo "Streaming the GDS of ldpc_engine"
+	$(call engine_stream,$(PART_BUILD)/final.gds,$(ENGINE_BUILD)/final.gds.new,$(ENGINE_BUILD)/logs/final_gds.log) \
+	  || { tail -20 $(ENGINE_BUILD)/logs/final_gds.log; exit 1; }
+	@grep -E "^block cell|errors$$" $(ENGINE_BUILD)/logs/final_gds.log
+	mv $(ENGINE_BUILD)/final.gds.new $@
+
+# The stage must fail on a partition GDS whose SDFHx1_ASAP7_75t_L (the
+# partition's most used cell) has one shape more than the kit's
+ENGINE_GDS_FAIL := $(FLOW_BUILD)/gds_fail
+.PHONY: engine-gds-fail
+engine-gds-fail: $(ENGINE_BUILD)/final.odb $(PART_BUILD)/final.gds
+	@mkdir -p $(ENGINE_GDS_FAIL)
+	$(PYTHON) $(FLOW_ROOT)/scripts/gds_add_shape.py $(PART_BUILD)/final.gds $(ENGINE_GDS_FAIL)/ldpc_part.gds SDFHx1_ASAP7_75t_L 20/0
+	! { $(call engine_stream,$(ENGINE_GDS_FAIL)/ldpc_part.gds,$(ENGINE_GDS_FAIL)/ldpc_engine.gds,$(ENGINE_GDS_FAIL)/stream.log); }
+	grep "differs from its GDS" $(ENGINE_GDS_FAIL)/stream.log
+	@echo "engine-gds-fail: the added shape was refused"
 
 # The finishing stage writes the hand-off files beside final.odb
 PART_HANDOFF := $(addprefix $(PART_BUILD)/final.,v def sdc spef gds)
-ENGINE_HANDOFF := $(addprefix $(ENGINE_BUILD)/final.,v def sdc spef gds)
+ENGINE_HANDOFF := $(addprefix $(ENGINE_BUILD)/final.,v def sdc spef) $(ENGINE_BUILD)/final.gds
 
 $(PART_HANDOFF): $(PART_BUILD)/final.odb
 	@test -f $@ || { echo "$@ is missing after the finishing stage"; exit 1; }
 
-$(ENGINE_HANDOFF): $(ENGINE_BUILD)/final.odb
+$(filter-out %.gds,$(ENGINE_HANDOFF)): $(ENGINE_BUILD)/final.odb
 	@test -f $@ || { echo "$@ is missing after the finishing stage"; exit 1; }
 
 # clock report at both corners, and its refusal of a database without a tree

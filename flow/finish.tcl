@@ -48,9 +48,11 @@ report_corners final
 report_hold_cells final
 report_area final
 
-# Stream the GDS from the DEF with the kit's cell layouts, and at the engine
-# the partition's GDS. The memories have no layout, so their cells stay
-# empty. The technology file names its LEFs relative to the DEF's folder.
+# The technology file for KLayout names its LEFs relative to the DEF's
+# folder. The partition's GDS is streamed here from the DEF with the kit's
+# cell layouts; the memories have no layout, so their cells stay empty. The
+# engine's, which takes in the partition's GDS, is a stage of its own
+# (flow/stream_gds.py, from backend.mk).
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -63,12 +65,11 @@ if {$level eq "ldpc_engine"} {
 }
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $build/final.lyt --lef-files {*}$lefs --reference-dir $build
-set layouts [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
-if {$level eq "ldpc_engine"} {
-  lappend layouts $::env(PART_GDS)
+if {$level eq "ldpc_part"} {
+  set layouts [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+  set ::env(GDS_ALLOW_EMPTY) {fake.*}
+  exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=$layouts -rd seal_file= \
+    -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py > $build/logs/final_gds.log 2>@1
+  puts "Wrote $build/final.gds"
 }
-set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=$layouts -rd seal_file= \
-  -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py > $build/logs/final_gds.log 2>@1
-puts "Wrote $build/final.gds"

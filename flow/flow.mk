@@ -3,6 +3,14 @@
 saved_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_THREADS ?= $(or $(THREADS),8)
+# The layout stages run at a fixed thread count a level, since placement
+# and routing repeat exactly only at the same count: the partition at 14
+# and the engine at 10, the counts of the signed-off partition p27 and of
+# the engine e44 that signoff/pending describes. THREADS and FLOW_THREADS
+# set the other tools' threads.
+PART_FLOW_THREADS ?= 14
+ENGINE_FLOW_THREADS ?= 10
+level_threads = $(if $(filter ldpc_part,$(1)),$(PART_FLOW_THREADS),$(ENGINE_FLOW_THREADS))
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(FLOW_ROOT)/flow
 FLOW_BUILD := $(FLOW_ROOT)/build
@@ -30,9 +38,9 @@ define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "Running $(2) for $(1)"
 	cd $(FLOW_ROOT) && $(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_SDC=$(3) \
-	  FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) PART_VIEWS=$(PART_BUILD)/views PART_GDS=$(PART_BUILD)/final.gds \
+	  FLOW_THREADS=$(call level_threads,$(1)) FLOW_HOME=$(FLOW_HOME) PART_VIEWS=$(PART_BUILD)/views \
 	  PART_CLOCK_REPORTS=$(PART_BUILD)/reports TMPDIR=/tmp \
-	  openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/$(2).tcl \
+	  openroad -no_init -exit -threads $(call level_threads,$(1)) $(FLOW_DIR)/$(2).tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/$(4).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(4).log; exit 1; }
 	@if grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_BUILD)/$(1)/logs/$(4).log; then \
 	  echo "A constraint matches nothing"; rm -f $(FLOW_BUILD)/$(1)/$(4).odb; exit 1; fi
@@ -54,7 +62,7 @@ define synth_stage
 	@echo "Synthesizing $(1)"
 	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs RESULTS_DIR=$(FLOW_BUILD)/$(1)/synth \
-	  SDC_FILE=$(2) VERILOG_FILES="$(3)" "DONT_USE_CELLS=$(ORFS_DONT_USE)" NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp \
+	  SDC_FILE=$(2) VERILOG_FILES="$(3)" "DONT_USE_CELLS=$(ORFS_DONT_USE)" NUM_CORES=$(call level_threads,$(1)) TMPDIR=/tmp \
 	  do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@if grep -q "ldpc_part #(" $(FLOW_BUILD)/$(1)/synth/1_2_yosys.v; then \
