@@ -31,26 +31,23 @@ core-register read met by a core reset, commit `3c4a04e`; `llr_ready` low
 in every cycle in which a core reset or a flush acts, commit `91b9b9b`).
 The engine was laid out again (runs e44a to e44h, run record r23) with
 its memories on M5 straps of their own and hold cells on the data pins
-that the other clock tree reaches. Its whole sign-off run (e44s)
-fails (22 checks pass, gate-level simulation of all 24 bench runs,
-equivalence and crossings among them):
-setup -568.5 ps at SS in func from `scan_in` (the budget of pending row
-sdc_port_latency) and 663 endpoints in all (e43s 443), the cross-die paths
-into `decision_egress` among them; hold -31.4 ps at FF in func and
--70.2 ps in shift (e43s -214.9 ps: the data crossings' hold cells), the
-AHB outputs' hold -143.7 ps in shift; 21 pins over the transition limit
-(e43s 13); port-register spread 108.1 ps against 44.4 ps; DRC 4,594
-M4.W.3 markers from the partition's memory straps and 50 M6.AUX.3
-markers; LVS stopped before tracing because the engine's GDS draws the
-standard cells that the partition also uses twice; IR 1.814% on VSS over
-`u_part2` against 1.8% (VDD 1.58%, e43s 1.905%, with the memories' own
-straps); routing on one short of `west_going_data[1753]` at `u_part3`'s
-east edge. e44s ended in SIGNOFF FAIL with 22 checks passing, having read
-the pending list as it stood at its start. Each of its failing items is
-now a row of `signoff/pending` with its figure, keyed as sign-off names
-it; a short script matched every failing item of its report against the
-rows, and every row against a failing item, but no sign-off run has read
-these rows yet, so the OPEN verdict has not been seen.
+that the other clock tree reaches. Its GDS is now streamed by a stage of
+its own that takes the partition's standard cells as the kit's (run
+record r24); the earlier merge drew each of them twice, and DRC and LVS
+stopped on that. Its whole sign-off run on that GDS (e44u, at `f61ddac`)
+ends in **SIGNOFF OPEN**: 22 checks pass (gate-level simulation of all 24
+bench runs, equivalence and crossings among them) and every failing item
+is a row of `signoff/pending` with its figure. The engine is not signed
+off. It misses setup by 568.5 ps at SS in func from `scan_in` (the
+budget of pending row sdc_port_latency), with 663 endpoints in all, the
+cross-die paths into `decision_egress` among them; hold by 31.4 ps at FF
+in func and 70.2 ps in shift and capture, the AHB outputs' hold by
+143.7 ps in shift; 21 pins are over the transition limit; the port
+registers spread 108.1 ps against 44.4 ps; DRC finds 4,594 M4.W.3 markers
+from the partition's memory straps; LVS traces the engine and finds one
+short, `west_going_data[1753]` to `west_going_data[1824]` at `u_part3`'s
+east edge, which the routing check reports too; IR is 1.814% on VSS over
+`u_part2` against 1.8% (VDD 1.58%).
 The partition's figures below come from commit `44e7eec` (runs p26a to
 p26e; sign-off runs p26s at `e95d18e` and p26t at `a5d92b1`), the same as
 p25's (runs p25a, p25b at `0a5649d`, sign-off run p25s at `6ea0ebb`) and
@@ -61,10 +58,12 @@ s05 at `efcaa7f`; e39b at `d55f3dd`; e40a at `c4c8e69`, e40b and e40c at
 `6ea0ebb`, e40d and e40e at `4f7cd96`; e42a to e42f, sign-off run e42s and
 f04 at `ce726a2`; e43g to e43k, sign-off run e43s, m01, f05, t08, b02 and
 i02 at `a5d92b1`; e44a to e44g at `9fc2fc1`; e44h at `88a6fff`; sign-off
-run e44s and f06 at `2f13e4e`; e43a to e43f at the commits their rows name; scratch
-runs x54 to x73 at the commits their rows name). p27 was built with
-FLOW_THREADS=14 and e44 with 10; make's default of 8 may place and route
-differently, so a run at another count need not give these figures.
+run e44s and f06 at `2f13e4e`; the engine's GDS stage, g01, e44u and
+o01 to t09 at `f61ddac`; e43a to e43f at the commits their rows name;
+scratch runs x54 to x75 at the commits their rows name). p27 was built
+at 14 threads and e44 at 10, the counts at which make now runs each
+level's layout stages (`PART_FLOW_THREADS`, `ENGINE_FLOW_THREADS`), so
+that a clean build repeats them.
 
 ## Targets and results
 
@@ -89,13 +88,13 @@ differently, so a run at another count need not give these figures.
 | Engine clock tree | balanced against the partitions' insertion delay from their views | e44 on p27's views: engine mean 757.9 ps at SS and 417.6 ps at FF, partitions -4.9 to +20.5 ps about it at SS (e44b); sign-off e44s: port registers 108.1 ps from their mean at SS in func (107 of 332), the reset synchronizers up to 570.6 ps in shift; e43 on p26's views with the mode multiplexers put back after the tree build: engine mean 770.8 ps at SS and 425.2 ps at FF, partitions -1.6 to +7.2 ps about it at SS (e43g); sign-off e43s: port registers 102.3 ps from their mean at SS in func (66 of 331, the `scan_out` return flops), the reset synchronizers up to 617.1 ps from the mean in shift; held in place through the tree build the multiplexer gave 1,010 ps and 144 ps of spread in `decision_egress` (e43d); e42 on p26's views (insertion 392.9 ps at SS) with the mode multiplexers' buffers: engine mean 729.9 ps at SS, partitions -5.5 to +13.0 ps about it (e42b); sign-off e42s: port registers 97.5 ps from their mean at SS (the 64 `scan_out` return flops; s05 459.8 ps, 115 of 345), fabric reset synchronizer 469.6 ps from the mean in shift; on p25's views (insertion 392.9 ps at SS) with the port trunks rebuilt: engine mean 806.5 ps at SS (e39a 1,124.7 ps), partitions -10.6 to +17.4 ps about it at SS and +39.1 to +74.3 ps at FF (e40b); on p20's views (insertion 413.5 ps at SS, 277.3 ps at FF): partitions -4.5 to +11.2 ps about the engine's mean at SS, +34.7 to +56.2 ps at FF (e24); with the input memories apart, -3.4 to +8.3 ps at SS before the tree stage's repair and +21.9 to +33.6 ps after it (e34); memories 47.8 to 56.8 ps ahead of their registers (e34; e24 50.5 to 87.5 ps, and 190 ps for the decision memories in e27's final timing, whose branch buffers stood 173 um away); sign-off: port registers up to 459.8 ps from their mean (115 of 345 over 44.4 ps), clock slew 89.3 ps at TT | runs e44b, e43g, e43d, e42b, e40b, e24, e34, sign-off runs e43s, e42s, s05 |
 | Engine routing | M1 to M7, no violation | e44: no overflow at global route; detailed route 15,736 to 2 violations (about 50 min on 10 threads beside other runs), one short of `west_going_data[1753]` on M6 at `u_part3`'s east edge, which the closure ECO's route leaves (e44d, e44e); e43: no overflow at global route; detailed route 15,520 to 10 violations over ten passes (about 34 min on 8 threads), all on one link net at `u_part3`'s east edge beside the decision memories; the closure ECO's route leaves 5 on that net, one of them a short that sign-off's LVS reports (e43i, e43j, e43s); e42: no overflow at global route; detailed route 13,054 to 135 violations over ten passes (33 min on 8 threads, 17.1 GB), none at `u_part3`'s west edge; the closure ECO's route leaves 17 at `u_part3`'s east edge, 3.2 um from the decision memories' pin edges, 3 of them shorts that sign-off's LVS reports; e40c: no overflow at global route on p25's views; e40d: 13,150, 2,884, 2,066, 278, 98, 44, 40, 36, 36, 36 violations over ten passes (about 72 min on 12 threads), the 36 left at `u_part3`'s west edge on `west_going_data` nets; e25: no overflow at global route; detailed route ten passes: 18,791, 7,592, 7,383, 4,703, 4,311, 4,111, 4,055, 3,798, 3,702, 3,532 violations (3 h 22 min on 14 threads, 20.4 GB), 3,300 of them in 6 by 20 um beside the input memories' pin edges (run record r15); a 10.8 um band: 8,352 global-route overflows (e30); input memories apart: no overflow at global route (WNS -37.6 ps after repair), and a detailed route (e36, 12 threads) at 13,205, 3,326 and 2,324 violations after its first three passes (e26: 18,791, 7,592, 7,383), still running when this record was written | runs e44c to e44e, e43h to e43j, e42c to e42e, e40c, e40d, e25, e26, e30, e35, e36 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on p27 (p27s: 28 checks, the same figures, 58 min at -j 4) and on p26 (p26t: 28 checks pass with the engine's current bench, 23 min at -j 10; p26s: 27 checks, 31 min at -j 6) with the same figures as p25; before the trim stage p23s failed slack and electrical | sign-off runs p27s, p26t, p26s, p25s, p23s |
-| Engine sign-off | SIGNOFF PASS | e44 (e44s, about 90 min at -j 14): slack, clocks, electrical, DRC and LVS fail, each failing item a row of `signoff/pending`; SIGNOFF FAIL on e43 (21 checks pass; routing, IR, DRC, LVS, slack, clocks, electrical and levels fail; about 79 min at -j 8); levels failed because the partition's run predates the `llr_ingress` change, which the partition's bench also reads, and the partition's sign-off run again on the same layout (p26t, SIGNOFF PASS) and the levels check then passes on its own (x70); on e42 22 passed (e42s), on e27 21 (s05) | sign-off runs e43s, e42s, s05 |
-| Shift IR | 0.75% in the partition, 2.25% in the engine | on the finished layouts (run i02): partition p26 0.124% (VDD) and 0.143% (VSS) in 34.7 mW; engine e43 with four partitions 0.874% (VDD) and 1.030% (VSS) in 146.6 mW; estimates, typical-only memory models; earlier partition p20c 0.153% and 0.189% (i01) | `make shift-ir`, runs i02, i01 |
-| Flat timing | no negative slack in func, shift and capture at SS and FF | engine e44 with p27 (run f06): func setup -640.1 ps at SS and -232.6 ps at FF from `scan_in[41]`, hold +5.6 ps at SS and -42.0 ps at FF; shift setup -1.87 ns at SS, hold -2.85 ns at SS and -1.47 ns at FF; capture hold -150.2 ps at SS and -103.5 ps at FF, at the `ahb_hrdata` and `ahb_hreadyout` output ports; engine e43 with p26 (run f05): func setup -664.2 ps at SS and -245.0 ps at FF from `scan_in[41]`, hold -1.3 ps at SS and -23.7 ps at FF; shift setup -1.77 ns at SS, hold -2.84 ns at SS and -1.46 ns at FF; capture hold -214.9 ps at SS and -171.2 ps at FF; engine e42 with p26 (run f04): func setup -700.2 ps at SS and -288.9 ps at FF from `scan_in[41]`, hold -0.1 ps at SS and -1.5 ps at FF; shift setup -1.61 ns at SS from `scan_en`, hold -2.71 ns at SS and -1.38 ns at FF; capture hold -290.7 ps at SS; engine e40e with p25 (run f03): func setup -840.1 ps at SS and -375.0 ps at FF from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget), hold -18.9 ps at FF; shift setup -1.78 ns at SS from `scan_en`, hold -2.78 ns at SS and -1.41 ns at FF; capture setup passes, hold -253.1 ps at SS; e27 with p20c (run f02): func setup -595.5 ps at SS | `make flat-timing`, runs f06, f05, f04, f03, f02 |
-| Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on e44's netlist with four copies of p27's (b03), on e43's netlist with four copies of p26's (b02) and on e27's with four of p20c's (b01); a stuck bit in every macro of each kind sets every macro's fail bit | `make bist-netlist-engine`, runs b03, b02, b01 |
+| Engine sign-off | SIGNOFF PASS | e44 with its GDS streamed anew (e44u, 2 h 18 min at -j 12 beside other runs): SIGNOFF OPEN, 22 checks pass, and routing, IR, DRC, LVS, slack, clocks and electrical fail on items that each stand in `signoff/pending`; e44s on the earlier GDS ended in SIGNOFF FAIL on the pending list of its start (slack, clocks, electrical, DRC and LVS); SIGNOFF FAIL on e43 (21 checks pass; routing, IR, DRC, LVS, slack, clocks, electrical and levels fail; about 79 min at -j 8); levels failed because the partition's run predates the `llr_ingress` change, which the partition's bench also reads, and the partition's sign-off run again on the same layout (p26t, SIGNOFF PASS) and the levels check then passes on its own (x70); on e42 22 passed (e42s), on e27 21 (s05) | sign-off runs e44u, e44s, e43s, e42s, s05 |
+| Shift IR | 0.75% in the partition, 2.25% in the engine | on p27 and e44 (run i03): partition 0.124% (VDD) and 0.143% (VSS), engine with four partitions 0.874% (VDD) and 1.031% (VSS) in 146.6 mW; on the finished layouts of run i02: partition p26 0.124% (VDD) and 0.143% (VSS) in 34.7 mW; engine e43 with four partitions 0.874% (VDD) and 1.030% (VSS) in 146.6 mW; estimates, typical-only memory models; earlier partition p20c 0.153% and 0.189% (i01) | `make shift-ir`, runs i03, i02, i01 |
+| Flat timing | no negative slack in func, shift and capture at SS and FF | engine e44 with p27 (runs f06, f07, the same): func setup -640.1 ps at SS and -232.6 ps at FF from `scan_in[41]`, hold +5.6 ps at SS and -42.0 ps at FF; shift setup -1.87 ns at SS, hold -2.85 ns at SS and -1.47 ns at FF; capture hold -150.2 ps at SS and -103.5 ps at FF, at the `ahb_hrdata` and `ahb_hreadyout` output ports; engine e43 with p26 (run f05): func setup -664.2 ps at SS and -245.0 ps at FF from `scan_in[41]`, hold -1.3 ps at SS and -23.7 ps at FF; shift setup -1.77 ns at SS, hold -2.84 ns at SS and -1.46 ns at FF; capture hold -214.9 ps at SS and -171.2 ps at FF; engine e42 with p26 (run f04): func setup -700.2 ps at SS and -288.9 ps at FF from `scan_in[41]`, hold -0.1 ps at SS and -1.5 ps at FF; shift setup -1.61 ns at SS from `scan_en`, hold -2.71 ns at SS and -1.38 ns at FF; capture hold -290.7 ps at SS; engine e40e with p25 (run f03): func setup -840.1 ps at SS and -375.0 ps at FF from `scan_in[41]` into a `clk_fabric` register (the `scan_in` budget), hold -18.9 ps at FF; shift setup -1.78 ns at SS from `scan_en`, hold -2.78 ns at SS and -1.41 ns at FF; capture setup passes, hold -253.1 ps at SS; e27 with p20c (run f02): func setup -595.5 ps at SS | `make flat-timing`, runs f06, f05, f04, f03, f02 |
+| Memory BIST | a March run on the final netlists over all 68 macros, failing on a stuck bit | passes on p27's netlist and on e44's with four copies of p27's (b04, b03), on e43's netlist with four copies of p26's (b02) and on e27's with four of p20c's (b01); a stuck bit in every macro of each kind sets every macro's fail bit | `make bist-netlist-engine`, runs b04, b03, b02, b01 |
 | Functional IR | 0.6% in the partition, 1.8% in the engine | partition 0.474% (3.32 mV; p27s, p26s, p25s, p23s, p22s); engine e44 1.58% on VDD (11.1 mV) with the memories' own straps and 1.814% on VSS (12.7 mV over `u_part2`), e44s; engine e43 1.905% (VDD, 13.3 mV at a decision memory) and 1.814% (VSS, 12.7 mV over `u_part2`); engine e42 1.91% (VDD, at a decision memory) and 7.56% (VSS, at a lockup latch under `u_part1` whose row lost its straps to the grid's halo, run x58); e27 1.90% and 1.97%; all estimates from typical-only memory models | sign-off runs p26s, p25s, e43s, e42s, s05 |
 | Transition | 320 ps | partition p26 and p25 (runs p26s, p25s): electrical passes at every corner (p23s: 11 pins over at SS, worst 340.2 ps at FF); engine sign-off e44s: 21 pins over at SS, 9 at TT, 10 at FF, worst 458.7 ps at a wire buffer on the scan wire into an entry lockup latch, leaf buffers of the core tree up to 349.8 ps at FF; engine sign-off e43s: 13 pins over at SS, 5 at TT and FF, worst 356.6 ps at a `decision_egress` scan input (the flow's extraction read 8); e42s: 123 pins over at SS, 65 at TT, 51 at FF, worst 686.5 ps at the D pin of the lockup latch between `u_part0` and `u_part1` on chain 23 (the engine's global route e42c read one pin over, at 326.7 ps); s05: 41 pins over at SS (worst 2.237 ns at a lockup latch's D) | sign-off runs p26s, p25s, p23s, e43s, e42s, s05; run e42c |
-| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC (0 violations) and LVS pass (p27s, p26s, p25s, p23s, p22s, p20s); engine e44: DRC 4,594 M4.W.3 markers over `u_part0`'s check memories (the partition's memory straps' V4 arrays with 96 nm of M4) and 50 M6.AUX.3 at `u_part0`'s south edge, LVS stopped before tracing since the GDS draws the standard cells that the partition also uses twice (e44s); engine e43: DRC 4,364 M4.W.3 markers over `u_part0`'s check memories (the deck ran on 465 of 2,322 windows), LVS 1 short at `u_part3`'s east edge (e43s); e42: DRC 4,578 M4.W.3 markers there, LVS 3 shorts (e42s); engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot (e27) | sign-off runs p26s, p25s, e43s, e42s, s05 |
+| DRC, LVS | the kit's deck clean; every pin on its net | partition DRC (0 violations) and LVS pass (p27s, p26s, p25s, p23s, p22s, p20s); engine e44 with its GDS streamed anew (g01, e44u): DRC 4,594 M4.W.3 markers over `u_part0`'s check memories (the partition's memory straps' V4 arrays with 96 nm of M4), LVS traces and finds 1 short, `west_going_data[1753]` to `west_going_data[1824]` at `u_part3`'s east edge; on the earlier GDS, which drew the partition's standard cells twice, DRC also found 50 M6.AUX.3 markers and LVS stopped before tracing (e44s); engine e43: DRC 4,364 M4.W.3 markers over `u_part0`'s check memories (the deck ran on 465 of 2,322 windows), LVS 1 short at `u_part3`'s east edge (e43s); e42: DRC 4,578 M4.W.3 markers there, LVS 3 shorts (e42s); engine DRC fails on the router's violations beside the input memories and on 4,894 M4.W.3 markers at the partition's VIA45 enclosures over its check memories (not reported by the partition's own run), LVS on 56 shorts in the same spot (e27) | sign-off runs p26s, p25s, e43s, e42s, s05 |
 
 ## Status
 
@@ -118,26 +117,25 @@ instance named after a net).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- The engine is not signed off (sign-off run e44s, run record r23).
-  It fails on setup in func at every corner (-568.5 ps at SS from
-  `scan_in[41]`, the budget of pending row sdc_port_latency, and 663
-  endpoints in all at SS, among them the cross-die paths from
+- The engine is not signed off (sign-off run e44u, SIGNOFF OPEN; run
+  records r23, r24). It fails on setup in func at every corner (-568.5 ps
+  at SS from `scan_in[41]`, the budget of pending row sdc_port_latency,
+  and 663 endpoints in all at SS, among them the cross-die paths from
   `window_ctrl` and `u_mbist_ctrl` into `decision_egress`; `scan_out`
   -65.7 ps), on hold at TT and FF in func (-31.4 ps at FF, `u_part0`'s
-  `bist_fail` pins into `u_mbist_ctrl`), in shift (-70.2 ps at SS on the
-  `clk_fabric`-to-`clk_core` data pins whose hold cells stopped at their
-  setup guard) and on the AHB outputs in the test modes (-143.7 ps), on 21
-  pins over 320 ps (worst 458.7 ps on a scan wire into an entry lockup
-  latch), on the port registers' spread (108.1 ps at SS in func; the reset
-  synchronizers 570.6 ps in shift), on DRC (4,594 M4.W.3 markers over
-  `u_part0`'s check memories from the partition's memory straps, which the
-  partition's own run, drawing other windows, does not report; 50
-  M6.AUX.3 markers at `u_part0`'s south edge) and on LVS, which stopped
-  before tracing: the engine's GDS draws each standard cell that the
-  partition also uses twice. IR fails on VSS at 1.814% over `u_part2`
-  (VDD passes at 1.58%, e43s 1.905%). The detailed route leaves one short
-  of `west_going_data[1753]` at `u_part3`'s east edge, which sign-off's
-  routing check reports as 2 Short markers and 1 short.
+  `bist_fail` pins into `u_mbist_ctrl`), in shift and capture (-70.2 ps
+  at SS on the `clk_fabric`-to-`clk_core` data pins whose hold cells
+  stopped at their setup guard) and on the AHB outputs in the test modes
+  (-143.7 ps), on 21 pins over 320 ps (worst 458.7 ps on a scan wire into
+  an entry lockup latch), on the port registers' spread (108.1 ps at SS
+  in func; the reset synchronizers 570.6 ps in shift), on DRC (4,594
+  M4.W.3 markers over `u_part0`'s check memories from the partition's
+  memory straps, which the partition's own run, drawing other windows,
+  does not report) and on LVS (1 short). IR fails on VSS at 1.814% over
+  `u_part2` (VDD passes at 1.58%, e43s 1.905%). The detailed route leaves
+  one short of `west_going_data[1753]` at `u_part3`'s east edge, which
+  sign-off's routing check reports as 2 Short markers and 1 short, and
+  LVS as its short.
   Each failing item stands in `signoff/pending` under its sign-off key
   with its figure. The closure ECO's extraction reads -129.1 ps where the
   global routes read 0.0 ps (e44e; e43 -142.4 against -37.5 ps); refitting
@@ -162,7 +160,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   only.
 - The partition p27 was built from synthesis while `flow/power_grid.tcl`,
   `flow/global_route.tcl`, `flow/trim.tcl` and `flow/finish.tcl` changed
-  in branches and comments that act on the engine only; `flow/power_grid.tcl`
+  in branches and comments that act on the engine only (`flow/finish.tcl`
+  no longer streams the engine's GDS, and streams the partition's as
+  before); `flow/power_grid.tcl`
   and `flow/global_route.tcl` changed after its grid and global route
   stages had run. make compares their content, so a make on p27's build
   folder reruns those stages of the partition; a clean `make signoff`
@@ -190,8 +190,12 @@ netlist e27 with four copies of p20c's (run b01). On the engine's final
 netlist e43 with four copies of p26's the load, capture and unload pass
 through all 64 chains of 56,730 flops (run t08: 0 mismatches over 276,313
 bits, 44 minutes of simulation; e42's in run t07), and BIST passes on it
-with every stuck-bit case caught (run b02). On e44's final netlist the
-scan simulation and shift IR have not been run; BIST passes on it with every stuck-bit case caught (run b03). `make -k signoff` runs both levels' whole
+with every stuck-bit case caught (run b02). On e44's final netlist with
+four copies of p27's the load, capture and unload pass (run t11: 0
+mismatches over 276,184 bits, 4,273 s of simulation against the
+script's 4,800 s limit, beside other runs; run t09, beside the engine's
+sign-off, stopped at the limit), shift IR passes (run i03) and BIST
+passes with every stuck-bit case caught (runs b03, b04). `make -k signoff` runs both levels' whole
 sign-off and these checks on finished layouts; flat timing, whose
 failure is the row flat_timing of `signoff/pending`, prints OPEN there and
 the run goes on, as sign-off does with its listed items.
@@ -219,7 +223,10 @@ corner from them, each corner in a session of its own. `make engine-place`
 takes the engine through global placement with those views, and `make
 engine-final` through its clock tree, global route round the partitions,
 detailed route (at most ten passes), closure ECO and finishing stage to
-its hand-off files, the GDS with the partition's streamed in. `make
+its hand-off files; the engine's GDS, with the partition's GDS streamed
+in, is a stage of its own, which fails when `ldpc_part` or a cell below
+it differs from the partition's GDS (`make engine-gds-fail` shows it
+failing on a partition GDS with one shape added). `make
 vt-mix` measures the SLVT share of both final netlists and of the engine
 with four partitions, as part of `make signoff`.
 Each stage reruns when the content of its inputs changes. A full pass
