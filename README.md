@@ -58,12 +58,14 @@ s05 at `efcaa7f`; e39b at `d55f3dd`; e40a at `c4c8e69`, e40b and e40c at
 `6ea0ebb`, e40d and e40e at `4f7cd96`; e42a to e42f, sign-off run e42s and
 f04 at `ce726a2`; e43g to e43k, sign-off run e43s, m01, f05, t08, b02 and
 i02 at `a5d92b1`; e44a to e44g at `9fc2fc1`; e44h at `88a6fff`; sign-off
-run e44s and f06 at `2f13e4e`; the engine's GDS stage, g01, e44u and
-o01 to t09 at `f61ddac`; e43a to e43f at the commits their rows name;
-scratch runs x54 to x75 at the commits their rows name). p27 was built
+run e44s and f06 at `2f13e4e`; the engine's GDS stage and g01 at
+`f354563`; e44u, f07, i03, t09 to t11, b04 and m02 at `f61ddac`; e43a to e43f at the commits their rows name;
+scratch runs x54 to x75 at the commits their rows name, x75 with the
+GDS stage's script before its commit). p27 was built
 at 14 threads and e44 at 10, the counts at which make now runs each
-level's layout stages (`PART_FLOW_THREADS`, `ENGINE_FLOW_THREADS`), so
-that a clean build repeats them.
+level's layout stages (`PART_FLOW_THREADS`, `ENGINE_FLOW_THREADS`); p27
+repeated p26 at 14 threads, and e44 has not been rebuilt at 10 to see it
+repeat.
 
 ## Targets and results
 
