@@ -1,5 +1,5 @@
-The engine's GDS streamed anew, and the sign-off of e44 on its pending rows (x75, g01, e44u, o01, t09)
-======================================================================================================
+The engine's GDS streamed anew, and the sign-off of e44 on its pending rows (x75, g01, e44u, f07, i03, t09 to t11, b04, m02)
+============================================================================================================================
 
 The engine's GDS
 ----------------
@@ -62,10 +62,18 @@ routing (2 Short markers and 1 short at ``u_part3``'s east edge), IR
 (VSS 1.8141%), DRC (M4.W.3), LVS (1 short), slack, clocks and electrical.
 The timing, clock, transition and IR figures are e44s's; the figures
 that ``--record`` wrote to ``runs/signoff.csv`` are unchanged. No limit
-was eased and no check removed.
+was eased and no check removed. Excerpt of its report (the verdict and
+the failing items of routing, IR, DRC and LVS)::
 
-The project's own checks of ``make signoff`` (o01, t09)
--------------------------------------------------------
+    SIGNOFF OPEN ldpc_engine (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    routing rules/Short/M6: 2: inst:u_part3 and west_going_data[1753] at 796.978 128.528 um, west_going_data[1753] and west_going_data[1824] at 797.044 128.528 um
+    routing shorts: 1 shorts: west_going_data[1753] to west_going_data[1824] on M6 at 796.944 128.528 um
+    ir drop/VSS: 1.8141 % (at most 1.8), 12.7 mV at u_part2 (539.136, 140.913)
+    drc rule/M4.W.3: 4594 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    lvs shorts: 1 shorts: west_going_data[1753] to west_going_data[1824]
+
+The project's own checks of ``make signoff`` (f07, i03, t09 to t11, b04, m02)
+----------------------------------------------------------------------------
 
 Run with make on the same build, beside the sign-off runs:
 
